@@ -1,0 +1,41 @@
+{
+  "top": "bsu",
+  "files": [
+    "rtl/bsu_sync.sv",
+    "rtl/bsu_reset_sync.sv",
+    "rtl/bsu_clock_gate.sv",
+    "rtl/bsu_sram.sv",
+    "rtl/bsu_cdc_handshake.sv",
+    "rtl/bsu_ring_node.sv",
+    "rtl/bsu_regs.sv",
+    "rtl/bsu_ingest.sv",
+    "rtl/bsu_buffer_ctrl.sv",
+    "rtl/bsu_cand_list.sv",
+    "rtl/bsu_halo_engine.sv",
+    "rtl/bsu_drain.sv",
+    "rtl/bsu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "bsu_tb",
+    "files": ["tb/bsu_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/bsu_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/bsu_func.sdc"]},
+  "goal": {"figure": "bench_tile_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
