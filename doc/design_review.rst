@@ -1,0 +1,165 @@
+.. ==========================================================================
+.. design_review.rst
+.. Review findings against the block plan
+.. ==========================================================================
+
+==============================
+Spoonsel-BSU design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pins against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each finding
+below gives its failing case, severity, the fix now in the block specification
+and the test or run that covers it. Runs named ``+test=NAME`` are runs of the
+top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A walk that stepped through all 49 positions, inside the tile or not,
+       gave a candidate at row 10 followed by one at row 0 a first real read
+       24 cycles after the last update, against 4 allowed.
+     - Medium
+     - The walk is clipped to the tile in stage S (16 to 49 pixels), so its
+       first and last cycles access the array (specification 6.1, 6.4).
+     - ``+test=edges``, with the turnaround assertion of the engine in
+       every run
+   * - DR-2
+     - With ``pc_ready`` feeding only a register, the output register loaded
+       the same value whether or not a word was taken, so the link carried
+       one word every two cycles or lost or repeated words.
+     - Medium
+     - ``pc_ready`` enables the output register's load in the same cycle,
+       with a skid buffer behind it (specification 7).
+     - ``+test=workload`` (one word a cycle), ``+test=backpressure``
+   * - DR-3
+     - A return removed by one candidate was written back as live by a
+       later candidate at another range whose walk did not match it.
+     - Medium
+     - Removed is sticky. Removed and empty returns are never changed, and a
+       kill is sent only on the change from live to removed (specification
+       6.1).
+     - ``+test=sticky``
+   * - DR-4
+     - A threshold applied at either the ingest or the engine start of a tile
+       gave one tile old saturation flags and new removals.
+     - Medium
+     - A tile record holds the thresholds, the width window and the origin,
+       copied when the buffer starts filling. Table writes are taken only
+       while stopped (specification 4.2, 9).
+     - ``+test=config``
+   * - DR-5
+     - The planned forwarding mux could never be selected, because the next
+       update of a return comes at least seven cycles later.
+     - Low
+     - No forwarding mux. An assertion checks every read against the
+       pending writes (specification 6.4).
+     - Pending-write assertion in every run, closest repeat in
+       ``+test=edges``
+   * - DR-6
+     - A ring reset cleared bundled data while the core's synchronizer
+       already held the request, so the core applied address 0, data 0.
+     - High
+     - Bundled data, read data and macro address and data registers take no
+       reset. Port and macro-select registers take a synchronous reset
+       (specification 10.1).
+     - ``+test=reset_min``, which resets in each cycle of a transfer
+   * - DR-7
+     - After a core reset alone the ring-side copy of the configuration
+       still showed the programmed values.
+     - High
+     - One copy of the configuration, in the core. Ring accesses are
+       commands, and a sticky core-reset bit asks software to reload
+       (specification 9, 10.2).
+     - ``+test=reset_core``, ``+test=reset_ring``
+   * - DR-8
+     - After a core reset in mid-frame the output carried no tile or frame
+       identity, so later tiles were misplaced.
+     - Medium
+     - The point-cloud word carries tile start and frame start, and ingest
+       discards records until a frame start after a reset (specification
+       4.1).
+     - ``+test=reset_core``
+   * - DR-9
+     - The 14 by 10 tile grid on a 19-pixel step reaches x = 268 and y = 192,
+       past the array, and indexed the zone map out of range.
+     - Medium
+     - Off-array pixels arrive empty and the zone position is limited to the
+       array (specification 1, 6.2).
+     - ``+test=frame``
+   * - DR-10
+     - Entries of 40 bits made two banks of 96 about 32,000 cells.
+     - Medium
+     - Entries hold amplitude, position and live (24 bits). Range and width
+       come from the candidate's own word (specification 5, 6.1).
+     - Cell count at the first synthesis, in the run records
+   * - DR-11
+     - A scan enable held constant in both modes is never timed, and
+       ``scan_out`` had no budget in ``func``.
+     - Medium
+     - Only ``test_mode`` is held in ``shift``, and ``scan_en`` is a timed
+       input there. ``scan_out`` is cut in ``func`` with a written reason.
+     - ``signoff run --early`` in both modes, in CI
+   * - DR-12
+     - The ring node did not fit a 60 um channel between macros.
+     - Low
+     - The ring node and the south pin group stand in the part of the south
+       edge that is free of macros (specification 12.2).
+     - Floorplan script and placed density of the first placement
+   * - DR-13
+     - Port-1 pins lie on three macro edges, not one.
+     - Low
+     - Strips and side channels are sized for address, select and clock
+       pins as well as read data (specification 12.2).
+     - Global-route congestion of the first routed trial
+   * - DR-14
+     - The last candidate of a tile, selected with its live bit cleared,
+       left the bank empty. The bank was released and refilled by tile n+2,
+       and the old candidate's kill then cleared a new entry at the same
+       position.
+     - High
+     - A bank is released only when no entry is live and the last write and
+       kill of its last candidate have completed (specification 5).
+     - ``+test=kill``, ``+test=workload``
+   * - DR-15
+     - In the changed revision, a return kept for its width could be reduced
+       to amplitude 0, which reads as an empty return.
+     - Medium
+     - A kept return keeps an amplitude of at least 1 (specification 14).
+     - The reference model's revision flag, and the changed revision's own
+       testbench cases
+   * - DR-16
+     - Back-to-back ring commands overran the single handshake, so a word
+       could be lost or changed while the core captured it.
+     - High
+     - A command that arrives while another is outstanding is discarded and
+       flagged as overrun. Every command sets done when complete, and
+       software waits for it (interface 4.3).
+     - ``+test=ring``
+   * - DR-17
+     - An asynchronously asserted reset cleared ingest at once while
+       ``pk_ready`` stayed high for two more edges, so records were taken into
+       logic in reset.
+     - High
+     - Every control register of a domain takes the synchronized reset as a
+       synchronous reset, and clock gates open during reset (specification
+       10.1).
+     - ``+test=reset_core``, ``+test=reset_min``
+   * - DR-18
+     - An overlap pixel left the block in two tiles with different results
+       and no rule to combine them.
+     - Medium
+     - The interface specification gives the merge rule (section 3.3), and
+       the reference model checks a merged frame.
+     - Reference model self-check
