@@ -281,8 +281,9 @@ Ring reset during a ring-to-core transfer          The command is executed with 
                                                    The ring status is cleared, so software reads the register
                                                    back to learn which.
 Core reset during a ring-to-core transfer          The command completes as refused unless its acknowledge was
-                                                   seen first. Either way the configuration then returns to
-                                                   its defaults. The halo model keeps its contents.
+                                                   seen first. The configuration then returns to its defaults.
+                                                   A halo model write may have been applied even when it is
+                                                   reported refused, so software reads the word back.
 Ring command during a core reset                   Refused at once.
 Command while another is outstanding               Discarded, overrun set, the outstanding command unchanged.
 Poll while busy                                    Answered with the current status.
