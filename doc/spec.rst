@@ -118,8 +118,8 @@ Bits     Field         Meaning
 0        attenuated    Reserved, always 0 in this revision
 =======  ============  =====================================================
 
-A return whose amplitude is 0 is empty. An empty return is written with all
-32 bits 0.
+A return whose amplitude is 0 is empty. An empty return from the extractor is
+written with all 32 bits 0.
 
 3.4 Halo model word
 -------------------
@@ -257,6 +257,8 @@ Its range and width are those of its own word when its walk starts.
 --------
 
 The zone of a candidate is taken from the zone map at its array position.
+The engine reads the zones of the (at most four) zone-map cells that a tile
+touches when it starts the tile, so the lookup stays off the turnaround.
 The position ``x = origin_x + column`` is limited to 255 and ``y = origin_y +
 row`` to 191. The zone map index is ``8 * (y div 32) + (x div 32)``.
 
@@ -269,11 +271,12 @@ stages below.
 =======  =================================================================
 Stage    Work
 =======  =================================================================
-S        Select the first live entry, register its amplitude, pixel and
-         slot, and compute the clipped walk bounds and the zone index
-A        Port-1 address registers hold the own word's address in the first
-         cycle and each neighbour's address after it, with the halo model
-         address; the macros register them at the end of A
+S        Select the first live entry and register its amplitude, pixel
+         and slot
+A        The port-1 address registers hold the own word's address in the
+         first cycle, while the clipped walk bounds and the zone are
+         computed, and each neighbour's address with its halo model address
+         after it. The macros register them at the end of A
 R        Array read at the falling edge, read data registered at the end of R
 M        Scale, range match of both slots, width difference, registered
 U        Update of both slots, registered into the port-0 write registers
@@ -445,7 +448,7 @@ replaces flops by scan flops and stitches the chains by location. In the RTL
 11.3 Clock gating
 -----------------
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``bsu_clock_gate``,
+Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind ``bsu_clock_gate``,
 with their test enable on ``scan_en``. The gated groups are the entries of each
 list bank, the amplitude table, the zone map, and the engine, ingest and drain
 pipelines while idle. Each gate is also enabled while its domain's reset is
