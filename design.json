@@ -29,7 +29,20 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=frame",
+      "+test=edges",
+      "+test=sticky",
+      "+test=overflow",
+      "+test=config",
+      "+test=kill",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_sweep",
+      "+test=reset_sweep +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/bsu_model.py",

@@ -114,6 +114,7 @@ module bsu #(
   logic             engine_select;
   logic [8:0]       kill_pixel;
   logic [1:0]       kill_valid;
+  logic [1:0]       kill_count;
   logic [2:0]       tile_csb1;
   logic [8:0]       tile_addr1;
   logic [5:0][31:0] tile_dout1_q;
@@ -216,6 +217,9 @@ module bsu #(
     .core_rsp_rdata     (core_rsp_rdata)
   );
 
+  // Kills are a slot mask, the counter takes a number
+  assign kill_count = {kill_valid[1] & kill_valid[0], kill_valid[1] ^ kill_valid[0]};
+
   bsu_regs u_regs (
     .clk                  (clk),
     .core_reset           (core_reset),
@@ -247,7 +251,7 @@ module bsu #(
     .ingest_out_of_frame  (out_of_frame),
     .tile_drained         (drain_free),
     .candidate_dropped    (|bank_dropped),
-    .returns_removed      (kill_valid),
+    .returns_removed      (kill_count),
     .framing_error        (framing_error)
   );
 
