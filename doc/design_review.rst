@@ -74,7 +74,7 @@ top-level testbench.
      - Bundled data, read data and macro address and data registers take no
        reset. Port and macro-select registers take a synchronous reset
        (specification 10.1).
-     - ``+test=reset_min``, which resets in each cycle of a transfer
+     - ``+test=reset_sweep``, which resets in each cycle of a transfer
    * - DR-7
      - After a core reset alone the ring-side copy of the configuration
        still showed the programmed values.
@@ -82,7 +82,7 @@ top-level testbench.
      - One copy of the configuration, in the core. Ring accesses are
        commands, and a sticky core-reset bit asks software to reload
        (specification 9, 10.2).
-     - ``+test=reset_core``, ``+test=reset_ring``
+     - ``+test=core_reset``, ``+test=ring_reset``
    * - DR-8
      - After a core reset in mid-frame the output carried no tile or frame
        identity, so later tiles were misplaced.
@@ -90,7 +90,7 @@ top-level testbench.
      - The point-cloud word carries tile start and frame start, and ingest
        discards records until a frame start after a reset (specification
        4.1).
-     - ``+test=reset_core``
+     - ``+test=core_reset``
    * - DR-9
      - The 14 by 10 tile grid on a 19-pixel step reaches x = 268 and y = 192,
        past the array, and indexed the zone map out of range.
@@ -146,7 +146,7 @@ top-level testbench.
      - A command that arrives while another is outstanding is discarded and
        flagged as overrun. Every command sets done when complete, and
        software waits for it (interface 4.3).
-     - ``+test=ring``
+     - ``+test=kill``, which also covers register access and overrun
    * - DR-17
      - An asynchronously asserted reset cleared ingest at once while
        ``pk_ready`` stayed high for two more edges, so records were taken into
@@ -155,7 +155,7 @@ top-level testbench.
      - Every control register of a domain takes the synchronized reset as a
        synchronous reset, and clock gates open during reset (specification
        10.1).
-     - ``+test=reset_core``, ``+test=reset_min``
+     - ``+test=core_reset``, ``+test=reset_sweep``
    * - DR-18
      - An overlap pixel left the block in two tiles with different results
        and no rule to combine them.
