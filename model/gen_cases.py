@@ -19,6 +19,7 @@ from bsu_model import (  # noqa: E402
     PIXELS_PER_TILE, POINT_DIGITS, RECORD_DIGITS, REG_AMP_TABLE, REG_CONTROL,
     REG_HALO_MODEL, REG_REMOVE_THRESHOLD, REG_SAT_THRESHOLD, REG_ZONE_MAP,
     REMOVED, TILE_COLUMNS, TILE_SIZE, TILE_STEP, TILES_PER_FRAME, WRITE_DIGITS,
+    CandidateBank,
     drain_tile, halo_address, halo_engine, ingest_tile, merge_overlap, pack_halo,
     pack_record, pack_return, ring_write, run_stream, summary, unpack_point,
     word_amplitude, write_hex,
@@ -762,11 +763,257 @@ def case_kill():
 
 
 # ==========================================================================
+# kill_compare
+# ==========================================================================
+
+PIXEL_BITS    = 9
+PIXEL_MASK    = (1 << PIXEL_BITS) - 1
+MARKER_PIXEL  = PIXELS_PER_TILE - 1
+
+# Ranks of the walking candidates in the two layouts. Every other rank is a
+# candidate killed by the nearest walker above it, and rank 0 always walks.
+WALKER_STEPS  = [(9, 9), (5, 9)]
+
+
+class FaultyBank(CandidateBank):
+    """Bank whose kill compare sees one pixel bit of one entry changed."""
+
+    def __init__(self, depth, entry, bit, kind):
+        super().__init__(depth)
+        self.entry = entry
+        self.bit   = bit
+        self.kind  = kind
+
+    def compared(self, index, pixel):
+        mask = 1 << self.bit
+        if index != self.entry:
+            return pixel
+        if self.kind == "inverted":
+            return pixel ^ mask
+        return pixel | mask if self.kind == "high" else pixel & ~mask
+
+    def kill(self, pixel, slot):
+        was_live = False
+        for index, entry in enumerate(self.entries):
+            if entry.slot == slot and self.compared(index, entry.pixel) == pixel:
+                was_live = was_live or entry.live
+                entry.live = False
+        return was_live
+
+
+def faulty_points(stored, ranked, record, config, depth, entry, bit, kind):
+    words = [list(stored[0]), list(stored[1])]
+    bank = FaultyBank(depth, entry, bit, kind)
+    for amplitude, pixel, slot in ranked:
+        bank.insert(amplitude, pixel, slot)
+    halo_engine(words, bank, record, config)
+    return drain_tile(words, record)
+
+
+def walker_ranks(depth, layout):
+    first, step = WALKER_STEPS[layout]
+    return [0] + list(range(first, depth, step))
+
+
+def kill_compare_layout(rng, depth, layout):
+    """Walkers and the candidates each one kills, as lists of pixels.
+
+    Walkers stand where the pixel complement of their whole walk is a
+    walk as well, so that the complement layout exists. Neither pixel 483
+    nor its complement 28 is used."""
+    ranks = walker_ranks(depth, layout)
+    groups = []
+    taken = set()
+    for number, rank in enumerate(ranks):
+        size = (ranks[number + 1] if number + 1 < len(ranks) else depth) - rank - 1
+        for _ in range(1000):
+            row, column = rng.randint(4, 18), rng.randint(9, 18)
+            walker = row * TILE_SIZE + column
+            if walker in taken:
+                continue
+            spots = [(row + dy) * TILE_SIZE + column + dx
+                     for dy in range(-3, 4) for dx in range(-3, 4) if (dy, dx) != (0, 0)]
+            spots = [pixel for pixel in spots
+                     if pixel not in taken and pixel not in (28, MARKER_PIXEL)]
+            if len(spots) >= size:
+                break
+        else:
+            raise AssertionError("kill_compare: no room for a walker")
+        killed = rng.sample(spots, size)
+        taken.add(walker)
+        taken.update(killed)
+        groups.append((walker, killed))
+    return groups
+
+
+def kill_compare_tile(rng, depth, groups, number, complement):
+    """One tile of a layout. Ranks follow from the amplitudes, which fall
+    with rank. Each killed candidate carries a witness in its other slot,
+    at a range that only its own walk would reach. The slot is the parity
+    of the pixel index, so two candidates one bit apart never share a slot
+    and no kill can stand in for another."""
+    tile = Tile()
+    rank = 0
+    for index, (walker, killed) in enumerate(groups):
+        range_bin = 100 + 10 * index
+        pixels = [walker] + killed
+        for order, pixel in enumerate(pixels):
+            if complement:
+                pixel = PIXEL_MASK - pixel
+            row, column = position(pixel)
+            slot = bin(pixel).count("1") % 2
+            amplitude = 4000 - 3000 * rank // depth
+            if order == 0:
+                tile.put(row, column, slot, range_bin, amplitude, 8, 20)
+            else:
+                tile.put(row, column, slot, range_bin + 2, amplitude, 8, 20)
+                tile.put(row, column, 1 - slot, range_bin + 4, rng.randint(100, 1000), 6,
+                         rng.randint(0, 8))
+            rank += 1
+
+    # last pixel marks the tile, so that tiles differ in their last word
+    tile.put(TILE_SIZE - 1, TILE_SIZE - 1, 0, 900 + number, 100 + 7 * number, 5, 0)
+    return tile
+
+
+def case_kill_compare(depth):
+    rng = random.Random(808)
+    table = [0] * 32
+    zone = {(dy, dx): pack_halo(4095, 2, rng.randrange(64)) for dy, dx in OFFSETS}
+
+    # Tiles alternate banks. Each bank gets both layouts, each once as
+    # drawn and once with every pixel index complemented, so that every
+    # killed rank sees both values of every pixel bit.
+    layouts = [[kill_compare_layout(rng, depth, layout) for layout in (0, 1)] for _ in (0, 1)]
+    plan = [(layout, bank, complement) for layout in (0, 1) for complement in (False, True)
+            for bank in (0, 1)]
+    tiles = [kill_compare_tile(rng, depth, layouts[bank][layout], number, complement)
+             for number, (layout, bank, complement) in enumerate(plan)]
+
+    writes = setup_writes(8, 64, table, [0] * 48, {0: zone})
+
+    def check(block):
+        require(len(block.tiles) == len(tiles), "kill_compare: tile count is wrong")
+        markers = [unpack_point(tile.points[MARKER_PIXEL])["word0"] for tile in block.tiles]
+        require(len(set(markers)) == len(markers), "kill_compare: two tiles end in the same word")
+
+        prepared = []
+        for number, ((layout, bank, _), result) in enumerate(zip(plan, block.tiles)):
+            label = f"kill_compare: tile {number}"
+            require(len(result.ranked) == depth and result.drops == 0,
+                    f"{label}: the list is not filled exactly")
+            walkers = {(candidate.pixel, candidate.slot) for candidate in result.engine.candidates}
+            walked = [rank for rank, (_, pixel, slot) in enumerate(result.ranked)
+                      if (pixel, slot) in walkers]
+            require(walked == walker_ranks(depth, layout),
+                    f"{label}: the walking ranks are not the planned ones")
+            killed = sum(kill.was_live for kill in result.engine.kills)
+            require(killed == depth - len(walked), f"{label}: a candidate was not killed")
+            stored, _ = ingest_tile([tuple(pair) for pair in tiles[number].pairs],
+                                    result.record, block.config, depth)
+            prepared.append((bank, stored, result))
+
+        # every single-bit fault in the kill compare of any entry but the
+        # first, which is always selected before any kill, changes a tile
+        # of its bank
+        for bank in (0, 1):
+            own = [item for item in prepared if item[0] == bank]
+            for entry in range(1, depth):
+                for bit in range(PIXEL_BITS):
+                    for kind in ("inverted", "low", "high"):
+                        require(any(faulty_points(stored, result.ranked, result.record,
+                                                  block.config, depth, entry, bit, kind)
+                                    != result.points for _, stored, result in own),
+                                f"kill_compare: bank {bank} entry {entry} pixel bit {bit} "
+                                f"{kind} is not seen")
+
+    return Case("kill_compare", writes, tile_stream(tiles), checks=[check])
+
+
+# ==========================================================================
+# framing
+# ==========================================================================
+
+def framing_tile(rng, table, zone):
+    """A few candidates with their ghosts, and a last pixel with two
+    saturated returns, whose second insertion comes after the pixel."""
+    tile = Tile()
+    for _ in range(10):
+        row, column = rng.randrange(TILE_SIZE), rng.randrange(TILE_SIZE)
+        slot = rng.randrange(2)
+        if tile.used(row, column, slot):
+            continue
+        range_bin = rng.randrange(100, 900)
+        measured = rng.randint(1500, 4095)
+        clipped = rng.randint(9, 20)
+        tile.put(row, column, slot, range_bin, measured, rng.randint(6, 10), clipped)
+        add_ghosts(tile, rng, zone, row, column, range_bin, estimate(table, measured, clipped),
+                   6, slot=1 - slot)
+    tile.put(TILE_SIZE - 1, TILE_SIZE - 1, 0, 300, 2500, 8, 12)
+    tile.put(TILE_SIZE - 1, TILE_SIZE - 1, 1, 700, 2400, 8, 12)
+    tile.background(rng, clipped=(0, 6))
+    return tile
+
+
+def set_tile_start(record, value):
+    return (record & ~(1 << 71)) | (value << 71)
+
+
+FRAMING_MID_PIXEL = 211
+
+
+def case_framing():
+    rng = random.Random(909)
+    table = linear_table(400, 250)
+    zone = halo_zone(rng, 240, 0.6, 2, 3)
+
+    def tiles(count):
+        return [framing_tile(rng, table, zone) for _ in range(count)]
+
+    # Frame A breaks in mid-tile: tile 2 carries a tile start at a later
+    # pixel, right after a pixel with two saturated returns. The rest of the
+    # frame is discarded out of frame.
+    first = tiles(4)
+    middle = first[2]
+    row, column = position(FRAMING_MID_PIXEL - 1)
+    middle.put(row, column, 0, 420, 3000, 8, 15)
+    middle.put(row, column, 1, 640, 2900, 8, 15)
+    records = tile_stream(first)
+    broken = 2 * PIXELS_PER_TILE + FRAMING_MID_PIXEL
+    records[broken] = set_tile_start(records[broken], 1)
+
+    # Frame B breaks at pixel 0 of tile 1, whose tile start is missing
+    second = tiles(2)
+    frame_b = tile_stream(second)
+    frame_b[PIXELS_PER_TILE] = set_tile_start(frame_b[PIXELS_PER_TILE], 0)
+    records += frame_b
+
+    # Frame C runs clean
+    third = tiles(3)
+    records += tile_stream(third)
+
+    writes = setup_writes(8, 64, table, [0] * 48, {0: zone})
+
+    def check(block):
+        require(block.framing_errors == 2, "framing: two framing errors expected")
+        require(len(block.tiles) == 6, "framing: six tiles expected")
+        frames = [tile.record.frame_start for tile in block.tiles]
+        require(frames == [1, 0, 1, 1, 0, 0], "framing: tiles do not resume at frame starts")
+        require(not block.in_frame or block.pixel == 0, "framing: the stream ends inside a tile")
+        for tile in block.tiles:
+            last = {(pixel, slot) for _, pixel, slot in tile.ranked if pixel == PIXELS_PER_TILE - 1}
+            require(len(last) == 2, "framing: the last pixel of a tile is not a double candidate")
+
+    return Case("framing", writes, records, checks=[check])
+
+
+# ==========================================================================
 # Output
 # ==========================================================================
 
 CASES = [case_workload, case_frame, case_edges, case_sticky, case_overflow,
-         case_config, case_kill]
+         case_config, case_kill, case_kill_compare, case_framing]
+SIZED_CASES = [case_kill_compare]
 
 
 def default_depth():
@@ -812,7 +1059,7 @@ def write_case(folder, case, depth):
 
 
 def describe(name, block):
-    return f"{name:<9} {summary(block)}"
+    return f"{name:<12} {summary(block)}"
 
 
 def main(argv=None):
@@ -826,7 +1073,7 @@ def main(argv=None):
         raise SystemExit(f"LIST_DEPTH {depth} is outside 64 to 128")
 
     for build in CASES:
-        case = build()
+        case = build(depth) if build in SIZED_CASES else build()
         try:
             block = write_case(os.path.join(args.out, case.name), case, depth)
         except AssertionError as error:

@@ -16,7 +16,8 @@ import bsu_model as bsu  # noqa: E402
 
 ROOT       = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES      = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ["workload", "frame", "edges", "sticky", "overflow", "config", "kill"]
+CASE_NAMES = ["workload", "frame", "edges", "sticky", "overflow", "config", "kill",
+              "kill_compare", "framing"]
 
 
 # ==========================================================================

@@ -453,6 +453,9 @@ module bsu_tb;
   int          pc_burst_left      = 0;
   logic        pc_burst_level     = 1'b1;
   int          pc_long_burst      = 0;
+  logic        pc_stall_tile_end  = 1'b0;
+  int          pc_stall_left      = 0;
+  int          pc_stalled_word    = -1;
   logic        pc_waiting         = 1'b0;
   logic [75:0] pc_held_data       = '0;
   longint      pc_transfers       = 0;
@@ -566,6 +569,19 @@ module bsu_tb;
         pc_ready      = pc_burst_level;
       end
     endcase
+
+    // Held at pixel 479, the output register, the three-word skid buffer and
+    // the read just captured hold the tile's last five words while the drain
+    // turns to the next buffer.
+    if (pc_stall_left > 0) begin
+      pc_ready      = 1'b0;
+      pc_stall_left = pc_stall_left - 1;
+    end else if (pc_stall_tile_end && pc_mode == PC_CASE && pc_valid &&
+                 pc_data[73:64] == {5'd21, 5'd17} && pc_stalled_word != word_index) begin
+      pc_ready        = 1'b0;
+      pc_stall_left   = 15;
+      pc_stalled_word = word_index;
+    end
 
     // output register holds while not taken
     if (pc_waiting && core_settled()) begin
@@ -853,6 +869,8 @@ module bsu_tb;
   endtask
 
   task automatic start_case_stream();
+    pc_stall_left      = 0;
+    pc_stalled_word    = -1;
     word_index         = 0;
     word_limit         = word_count;
     alt_taken          = 1'b0;
@@ -1008,6 +1026,24 @@ module bsu_tb;
     check_counters();
   endtask
 
+  // Wrong tile-start bits in mid-tile and at pixel 0, each followed by a
+  // clean frame start. Records come back to back, so a tile start follows
+  // a last pixel with two saturated returns at once.
+  task automatic test_framing();
+    pc_stall_tile_end = 1'b1;
+    run_case("framing", 100, READY_BURSTS, 85, 0);
+    pc_stall_tile_end = 1'b0;
+    check_counters();
+  endtask
+
+  // Kill compare of both banks, with every tile end held in the output path
+  task automatic test_kill_compare();
+    pc_stall_tile_end = 1'b1;
+    run_case("kill_compare", 90, READY_BURSTS, 80, 0);
+    pc_stall_tile_end = 1'b0;
+    check_counters();
+  endtask
+
   // ===========================================================================
   // Register map, packets and overrun
   // ===========================================================================
@@ -1110,18 +1146,23 @@ module bsu_tb;
     wait_case_done(3 * case_cycles());
     check_counters();
     framing_error_pass();
+    test_kill_compare();
   endtask
 
-  // A wrong tile-start bit in mid-tile abandons that tile, and the frame sent
-  // again from its start must come out exactly as before.
+  // Ingest stands at pixel 0 of the tile after the case's last one. That
+  // tile starts with the records of tile 1, which carry the right start
+  // bits, and a wrong tile-start bit in its middle abandons it. The frame
+  // sent again from its start must come out exactly as before.
   task automatic framing_error_pass();
     int prefix;
     int base;
+    if (case_tiles < 2 || case_tiles >= 140)
+      fail($sformatf("%s: %0d tiles leave no tile for the framing error", case_name, case_tiles));
     prefix = 1 + random_below(TILE_PIXELS - 1);
     base   = record_count;
     for (int i = 0; i < prefix; i++)
-      stim[base + i] = stim[i];
-    stim[base + prefix] = stim[prefix] | {1'b1, 71'd0};
+      stim[base + i] = stim[TILE_PIXELS + i];
+    stim[base + prefix] = stim[TILE_PIXELS + prefix] | {1'b1, 71'd0};
     for (int i = 0; i < record_count; i++)
       stim[base + prefix + 1 + i] = stim[i];
 
@@ -1129,7 +1170,7 @@ module bsu_tb;
     start_case_stream();
     pk_index = base;
     pk_limit = base + prefix + 1 + record_count;
-    $display("bench: framing error at pixel %0d of tile 0, then the frame again", prefix);
+    $display("bench: framing error at pixel %0d of tile %0d, then the frame again", prefix, case_tiles);
     wait_case_done(3 * case_cycles());
     reg_expect(REG_FRAMING_ERRORS, 24'd1,               "framing errors after one wrong tile start");
     reg_expect(REG_TILE_COUNT,     24'(2 * case_tiles), "tiles drained after the abandoned tile");
@@ -1602,7 +1643,10 @@ module bsu_tb;
       "backpressure": test_backpressure();
       "frame":        test_frame();
       "edges":        test_small("edges");
-      "sticky":       test_small("sticky");
+      "sticky":       begin
+        test_small("sticky");
+        test_framing();
+      end
       "overflow":     test_small("overflow");
       "config":       test_config();
       "kill":         test_kill();
