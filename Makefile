@@ -1,0 +1,211 @@
+# ==============================================================================
+# Makefile  Implementation flow and checks of the bsu block
+# ==============================================================================
+
+DESIGN   ?= design.json
+BUILD    ?= build/bsu
+PYTHON   ?= python3
+YOSYS    ?= yosys
+OPENROAD ?= openroad -exit -no_init
+SIGNOFF  ?= signoff
+THREADS  := $(shell sed -n "s/^set threads *//p" flow/settings.tcl)
+
+export BUILD
+
+SRAM     := sky130_sram_2kbyte_1rw1r_32x512_8
+VIEWS    := $(BUILD)/views/$(SRAM).lef $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+SDC      := constraints/bsu_func.sdc constraints/bsu_shift.sdc constraints/bsu_common.sdc
+SETTINGS := flow/settings.tcl
+RTL       = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+STAMP    := sh scripts/flow_stamp.sh
+
+# Runs a stage with its log, and shows the log's end when it fails
+run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; exit 1; }
+
+.PHONY: all synth floorplan pdn place flow-ci check-floorplan check-floorplan-fails flow-ci-fails early clean-flow FORCE
+.PHONY: cases cases-check model-check bench mutants xcheck xcheck-fails trace-compare trace-compare-fails
+.PHONY: scan-shift scan-shift-fails ci
+.DELETE_ON_ERROR:
+
+all: place
+
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn:       $(BUILD)/pdn.odb
+place:     $(BUILD)/place.odb
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs changes, not their dates:
+# each stamp is rewritten only when the hashes it records differ.
+
+$(BUILD)/design.tcl: $(DESIGN) scripts/flow_design.py
+	$(PYTHON) scripts/flow_design.py $(DESIGN) $@
+
+$(VIEWS) &: scripts/flow_views.sh
+	sh scripts/flow_views.sh $(BUILD)/views
+
+$(BUILD)/synth.inputs: $(SETTINGS) flow/synth.tcl flow/abc.script $(BUILD)/design.tcl $(VIEWS) $(RTL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) LIST_DEPTH=$(LIST_DEPTH)
+
+$(BUILD)/floorplan.inputs: $(SETTINGS) flow/floorplan.tcl $(SDC) $(BUILD)/synth.v FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/pdn.inputs: $(SETTINGS) flow/pdn.tcl $(BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/place.inputs: $(SETTINGS) flow/session.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC) $(BUILD)/pdn.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(call run,$(YOSYS) -c flow/synth.tcl,synth)
+	@grep -E "cells$$|Chip area" $(BUILD)/synth_cells.rpt
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
+	@grep "^floorplan:" $(BUILD)/floorplan.log
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
+	$(call run,$(OPENROAD) flow/pdn.tcl,pdn)
+
+$(BUILD)/place.odb: $(BUILD)/place.inputs
+	$(call run,$(OPENROAD) flow/place.tcl,place)
+	@grep "^place:" $(BUILD)/place.log
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Constraints, macros and supplies of the placed design, then its floorplan
+flow-ci: place
+	$(call run,MODE=func $(OPENROAD) scripts/flow_ci.tcl,flow_ci_func)
+	$(call run,MODE=shift $(OPENROAD) scripts/flow_ci.tcl,flow_ci_shift)
+	@grep -h "^flow-ci:" $(BUILD)/flow_ci_func.log $(BUILD)/flow_ci_shift.log
+	@LC_ALL=C comm -12 $(BUILD)/flow_ci_unconstrained_func.txt $(BUILD)/flow_ci_unconstrained_shift.txt > $(BUILD)/flow_ci_unconstrained.txt
+	@if [ -s $(BUILD)/flow_ci_unconstrained.txt ]; then \
+	    echo "flow-ci: FAIL endpoints unconstrained in every mode:"; head $(BUILD)/flow_ci_unconstrained.txt; exit 1; fi
+	$(MAKE) check-floorplan
+
+check-floorplan: $(BUILD)/place.odb
+	START=$(BUILD)/floorplan.odb PLACED=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a floorplan that breaks its targets
+check-floorplan-fails: $(VIEWS)
+	! START=tests/cases/floorplan_bad.def PLACED=tests/cases/floorplan_bad.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1
+	grep -q "^FAIL macro_orientation" $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL pin_side" $(BUILD)/check_floorplan_bad.log
+	@echo "check_floorplan rejects the bad case"
+
+# The flow check must reject a name that matches nothing, an unclocked
+# register, an illegal macro and a floating supply pin
+flow-ci-fails: $(BUILD)/place.odb
+	! MODE=func SDC=tests/cases/flow_ci_unmatched.sdc DAMAGE=tests/cases/flow_ci_damage.tcl \
+	    $(OPENROAD) scripts/flow_ci.tcl > $(BUILD)/flow_ci_bad.log 2>&1
+	grep -q "^flow-ci: FAIL .*matches nothing" $(BUILD)/flow_ci_bad.log
+	grep -q "^flow-ci: FAIL check_setup" $(BUILD)/flow_ci_bad.log
+	grep -q "^flow-ci: FAIL macro .* off the manufacturing grid" $(BUILD)/flow_ci_bad.log
+	grep -q "^flow-ci: FAIL macros .* overlap" $(BUILD)/flow_ci_bad.log
+	grep -q "^flow-ci: FAIL .* supply pins are on no net" $(BUILD)/flow_ci_bad.log
+	@echo "flow_ci rejects the damaged layout"
+
+early: $(BUILD)/place.odb
+	$(SIGNOFF) run signoff/bsu.toml --early $(BUILD)/place.odb -j $(THREADS)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Reference model and cases
+# ------------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# The committed cases must be what the generator makes of the committed model
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases > build/cases/gen.log
+	for name in $$(ls build/cases | grep -v gen.log); do \
+	    diff -r -q tests/cases/$$name build/cases/$$name || exit 1; done
+	@echo "cases-check: tests/cases matches the generator"
+
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/bsu_model.py check $(filter-out %.def %.tcl %.sdc,$(wildcard tests/cases/*))
+
+# ------------------------------------------------------------------------------
+# Testbench, mutants and own checks
+# ------------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run signoff/bsu.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run signoff/bsu.toml --only mutants -j $(THREADS) --out build/signoff/mutants
+
+xcheck:
+	bash scripts/xcheck.sh
+
+# The check must reject a control register without its reset
+xcheck-fails:
+	bash scripts/xcheck.sh --fault tests/faults/xcheck_pc_valid_no_reset.patch
+
+# Every port, cycle for cycle, against the RTL before any timing work
+TRACE_REV ?= 41dbf201f6783191aa8651e5fa2235dc7570ff10
+
+trace-compare:
+	bash scripts/trace_compare.sh $(TRACE_REV)
+
+# The comparison must catch a deliberate one-line bug
+trace-compare-fails:
+	bash scripts/trace_compare.sh --fault tests/faults/trace_pk_ready_late.patch
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+$(BUILD)/place.v: $(BUILD)/place.odb
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(BUILD)/netlist.tcl
+	$(call run,$(OPENROAD) $(BUILD)/netlist.tcl,netlist)
+
+# Every chain of the placed netlist shifts a sequence intact in Icarus
+scan-shift: $(BUILD)/place.v
+	bash scripts/scan_shift.sh $(BUILD)/place.v
+
+# The check must reject a chain with a scan input tied low and a chain cut short
+scan-shift-fails: $(BUILD)/place.v
+	! bash scripts/scan_shift.sh --fault tie $(BUILD)/place.v > $(BUILD)/scan_fault_tie.log 2>&1
+	grep -q "^scan: chain 3 FAIL" $(BUILD)/scan_fault_tie.log
+	grep -q "^SCAN SHIFT FAIL" $(BUILD)/scan_fault_tie.log
+	! bash scripts/scan_shift.sh --fault swap $(BUILD)/place.v > $(BUILD)/scan_fault_swap.log 2>&1
+	grep -q "^scan: chains 0 to 6 differ" $(BUILD)/scan_fault_swap.log
+	grep -q "^SCAN SHIFT FAIL" $(BUILD)/scan_fault_swap.log
+	@echo "scan_shift rejects the broken chains"
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+CI_STEPS := model-check cases-check bench mutants xcheck xcheck-fails trace-compare trace-compare-fails \
+            flow-ci flow-ci-fails check-floorplan-fails early scan-shift scan-shift-fails
+
+# Every step runs, the failures are counted, and the last line gives the totals
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+FORCE:
