@@ -5,6 +5,7 @@
 DESIGN   ?= design.json
 BUILD    ?= build/bsu
 PYTHON   ?= python3
+PYTHON_EXE ?= python3
 YOSYS    ?= yosys
 OPENROAD ?= openroad -exit -no_init
 SIGNOFF  ?= signoff
@@ -24,7 +25,7 @@ run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; exit 1; }
 
 .PHONY: all synth floorplan pdn place flow-ci check-floorplan check-floorplan-fails flow-ci-fails early clean-flow FORCE
 .PHONY: cases cases-check model-check bench mutants xcheck xcheck-fails trace-compare trace-compare-fails
-.PHONY: scan-shift scan-shift-fails ci
+.PHONY: scan-shift scan-shift-fails ci picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -120,6 +121,13 @@ early: $(BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Layout picture, cells in grey and registers coloured by unit
+$(BUILD)/%.png: $(BUILD)/%.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	DB=$< OUT=$(BUILD)/$*.boxes $(OPENROAD) scripts/layout_boxes.tcl > $(BUILD)/$*_picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$*.boxes $@
+
+picture: $(BUILD)/place.png
 
 # ------------------------------------------------------------------------------
 # Reference model and cases

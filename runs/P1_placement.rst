@@ -1,0 +1,67 @@
+.. ==========================================================================
+.. P1_placement.rst
+.. First placements of the whole block
+.. ==========================================================================
+
+=====================================
+P1 First placements of the block
+=====================================
+
+1 First placement
+=================
+
+The first placement at ``LIST_DEPTH`` 64 missed setup by 2.80 ns at the slow
+corner, with 1,871 ns of total negative slack. Nearly every failing endpoint
+was in the candidate list. The first-live select of a bank had been mapped by
+an ABC script that only maps, which turned the prefix ORs over the live bits
+into one chain of about 30 NAND and NOR levels.
+
+The synthesis script now balances the logic before mapping. That costs 13%
+more cells and 5% more area, and removed the chain.
+
+2 Other findings
+================
+
+* ``scan_en`` and ``test_mode`` were left unbuffered (131 ns slew) because case
+  analysis made them constant in the flow. The flow now leaves both free, and
+  the sign-off modes still hold them.
+* Chain ends on the long wires to the south pin group broke the slew limit.
+  ``repair_design`` now runs with an 800 um maximum wire length.
+* ``scan_en`` launched on ``ring_clk`` met the 13.333 ns crossing bound in
+  shift mode. The crossing bounds now apply in ``func`` only, and shift mode
+  times the two clocks as one 50 ns tester clock.
+
+3 Placed result (P2)
+====================
+
+The placed block has 54,020 standard cells (13,375 buffers) and 39,547 taps,
+with 452,788 um2 of cell area and 50% utilization including the macros. The
+worst setup paths at the slow corner are listed below.
+
+==================================================================  ========
+Path                                                                Slack
+==================================================================  ========
+Bank 0 live bit through the first-live select to a bank 1 live bit  +1.71 ns
+``pk_valid`` to the ingest skid count                               +1.79 ns
+Engine port-1 address                                               +1.95 ns
+``pk_ready``                                                        +1.98 ns
+``pc_ready`` to the drain skid buffer                               +1.98 ns
+U-stage range match (other U and W registers above 3.4 ns)          +2.91 ns
+==================================================================  ========
+
+Hold at ff_n40C_1v95 is +0.165 ns. In shift mode setup is +4.5 ns and hold
++0.149 ns. The U stage keeps the 2 ns that the changed revision needs.
+
+4 Open
+======
+
+* The ring node was placed at the west of the south area, beside the core
+  registers, not in the free south-east part that the floorplan reserves for
+  it (review finding DR-12). A region constraint had no effect. Its paths run
+  on the 50 ns ring clock, so timing is not affected.
+* ``scan_en`` is a chain of 30 buffers (15.7 ns) because it is unclocked in the
+  flow. Shift mode still meets timing.
+* ``u_halo_model.u_macro/dout0[2]`` carries 30 fF against the SRAM's 27.6 fF
+  limit.
+* The wire R and C per layer come from the platform's correlation and were not
+  compared with the kit's extraction rules.

@@ -1,0 +1,35 @@
+.. ==========================================================================
+.. runs.rst
+.. Run table of the bsu block
+.. ==========================================================================
+
+=================
+Spoonsel-BSU runs
+=================
+
+1 Run table
+===========
+
+Every run that decided something is listed below, with the stage it reached.
+Setup figures are at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty, hold
+figures at ff_n40C_1v95. Placement figures use ideal clocks and estimated
+wires. Area is the standard-cell area without taps.
+
+=====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
+Run    Commit     Stage            WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)  Decided
+=====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
+S1     41dbf20    synthesis        n/a       n/a       n/a       n/a       n/a    2.27e6 *    ``LIST_DEPTH`` 64
+P1     fe3aa63    placement        -2.80     -1871     n/a       n/a       n/a    n/a         balance before mapping
+P2     fe3aa63    placement        +1.711    0.000     +0.165    n/a       n/a    452,788     placement target met
+=====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
+
+The area marked * is Yosys's chip area, macros included.
+
+2 Records
+=========
+
+The records below give cause, fix and figures of each run.
+
+* ``runs/S1_list_depth.rst``, first synthesis and the choice of ``LIST_DEPTH``
+* ``runs/P1_placement.rst``, first placements and the synthesis fix
+* ``runs/B1_bench.rst``, testbench and mutant runs
