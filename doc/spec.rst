@@ -433,8 +433,11 @@ shift     clk 50 ns,              ``test_mode`` = 1; ``scan_en`` stays a
           ring_clk 50 ns          timed input
 ========  ======================  ===========================================
 
-In ``test_mode`` the reset synchronizers are bypassed so that the tester
-drives the resets, and every macro is deselected.
+In ``shift`` the tester drives ``clk`` and ``ring_clk`` from one 50 ns
+source in phase, so the two clocks are timed together there and the
+crossing bounds of ``func`` do not apply. In ``test_mode`` the reset
+synchronizers are bypassed so that the tester drives the resets, and every
+macro is deselected.
 
 11.2 Scan
 ---------
