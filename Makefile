@@ -24,6 +24,7 @@ STAMP    := sh scripts/flow_stamp.sh
 run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; exit 1; }
 
 .PHONY: all synth floorplan pdn place flow-ci check-floorplan check-floorplan-fails flow-ci-fails early clean-flow FORCE
+.PHONY: check-density check-density-fails
 .PHONY: cases cases-check model-check bench mutants xcheck xcheck-fails trace-compare trace-compare-fails
 .PHONY: scan-shift scan-shift-fails ci picture
 .DELETE_ON_ERROR:
@@ -95,6 +96,18 @@ flow-ci: place
 
 check-floorplan: $(BUILD)/place.odb
 	START=$(BUILD)/floorplan.odb PLACED=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Placement density around the engine and the ring node
+check-density: $(BUILD)/place.odb
+	PLACED=$(BUILD)/place.odb $(OPENROAD) scripts/check_density.tcl
+
+# The check must reject a limit below the measured density
+check-density-fails: $(BUILD)/place.odb
+	! PLACED=$(BUILD)/place.odb MAX_DENSITY=0.05 \
+	    $(OPENROAD) scripts/check_density.tcl > $(BUILD)/check_density_bad.log 2>&1
+	grep -q "^FAIL density_u_halo_engine" $(BUILD)/check_density_bad.log
+	grep -q "^FAIL density_u_ring_node" $(BUILD)/check_density_bad.log
+	@echo "check_density rejects a limit below the measured density"
 
 # The check must reject a floorplan that breaks its targets
 check-floorplan-fails: $(VIEWS)
@@ -202,7 +215,8 @@ scan-shift-fails: $(BUILD)/place.v
 # ------------------------------------------------------------------------------
 
 CI_STEPS := model-check cases-check bench mutants xcheck xcheck-fails trace-compare trace-compare-fails \
-            flow-ci flow-ci-fails check-floorplan-fails early scan-shift scan-shift-fails
+            flow-ci flow-ci-fails check-floorplan-fails check-density check-density-fails early \
+            scan-shift scan-shift-fails
 
 # Every step runs, the failures are counted, and the last line gives the totals
 ci:

@@ -535,7 +535,10 @@ The base revision provides for it as follows.
   writes. Its field is carried in the tile record.
 * The candidate's width and both neighbour widths are registered in stage M.
 * U-stage paths keep at least 2 ns of setup slack at the slow corner.
-* Placement density around the engine and the ring node stays at or below 60%.
+* Placement density around the engine and the ring node stays at or below 60%,
+  measured in 100 um windows that hold a register of the unit. A window then
+  keeps at least 3,200 um2 of free sites, room for the 400 cells of the change
+  (about 7.5 um2 each) without moving others.
 
 In the changed revision, a matching slot is removed only if its new amplitude
 is below the removal threshold and its width differs from the candidate's

@@ -44,6 +44,100 @@ connect_supplies
 remove_buffers
 buffer_ports
 
+# ------------------------------------------------------------------------------
+# Ring region
+# ------------------------------------------------------------------------------
+
+# The ring clock domain and the port buffers of the south pin group keep to
+# the end of the south row that is free of macros, where the pins stand.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set macro_gap [expr {round(20.0 * $dbu)}]
+set south_y 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ($south_y == 0 || [[$inst getBBox] yMin] < $south_y)} {
+        set south_y [[$inst getBBox] yMin]
+    }
+}
+set south_east 0
+set south_top 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] == $south_y} {
+        set south_east [expr {max($south_east, [$box xMax])}]
+        set south_top  [expr {max($south_top, [$box yMax])}]
+    }
+}
+
+# Region edges on the site and row grid
+set site_step [[lindex [$block getRows] 0] getSpacing]
+set row_step  [[[lindex [$block getRows] 0] getSite] getHeight]
+set ring_x0 [expr {[$core xMin] + int(ceil(double($south_east + $macro_gap - [$core xMin]) / $site_step)) * $site_step}]
+set ring_y1 [expr {[$core yMin] + (($south_top - [$core yMin]) / $row_step) * $row_step}]
+set ring_region [odb::dbRegion_create $block ring_region]
+$ring_region setRegionType EXCLUSIVE
+odb::dbBox_create $ring_region $ring_x0 [$core yMin] [$core xMax] $ring_y1
+set ring_group [odb::dbGroup_create $ring_region ring_group]
+
+# Registers on ring_clk, then the logic of their fan-in that feeds nothing
+# else, pass by pass until no cell joins.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set registers [sta::sta_to_db_inst $cell] 1
+}
+set ring_cells [dict create]
+foreach cell [all_registers -cells -clock ring_clk] {
+    dict set ring_cells [sta::sta_to_db_inst $cell] register
+}
+set ring_registers [dict size $ring_cells]
+set joined 1
+while {$joined} {
+    set joined 0
+    foreach inst [dict keys $ring_cells] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"} continue
+            foreach source [$net getITerms] {
+                set driver [$source getInst]
+                if {![$source isOutputSignal] || [dict exists $ring_cells $driver]} continue
+                if {[dict exists $registers $driver] || [[$driver getMaster] isBlock]} continue
+                set inside 1
+                foreach output [$driver getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    if {[llength [[$output getNet] getBTerms]]} { set inside 0 }
+                    foreach sink [[$output getNet] getITerms] {
+                        if {[$sink isInputSignal] && ![dict exists $ring_cells [$sink getInst]]} { set inside 0 }
+                    }
+                }
+                if {$inside} {
+                    dict set ring_cells $driver logic
+                    set joined 1
+                }
+            }
+        }
+    }
+}
+set ring_logic [expr {[dict size $ring_cells] - $ring_registers}]
+
+# A port buffer is the one cell on its port's net.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [[$bterm getBBox] yMin] != [[$block getDieArea] yMin]} continue
+    set cells [$net getITerms]
+    if {[llength $cells] == 1 && ![dict exists $ring_cells [[lindex $cells 0] getInst]]} {
+        dict set ring_cells [[lindex $cells 0] getInst] port
+        incr port_buffers
+    }
+}
+dict for {inst kind} $ring_cells {
+    $ring_group addInst $inst
+}
+puts [format "place: ring region (%.2f %.2f) (%.2f %.2f) um, %d registers, %d logic cells, %d port buffers" \
+    [expr {double($ring_x0) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+    [expr {double([$core xMax]) / $dbu}] [expr {double($ring_y1) / $dbu}] \
+    $ring_registers $ring_logic $port_buffers]
+
 set density 0.50
 global_placement -timing_driven -density $density
 
@@ -69,6 +163,21 @@ repair_tie_fanout -separation 5 [get_lib_pins */$tie_cell/HI]
 # ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
+
+# Repair buffers join no group, and the legalizer would push those that
+# stand in the ring region out of it, far from the wires they cut. They join
+# the ring group where they stand.
+set ring_box [lindex [$ring_region getBoundaries] 0]
+set repair_cells 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    if {$x >= [$ring_box xMin] && $x < [$ring_box xMax] && $y >= [$ring_box yMin] && $y < [$ring_box yMax]} {
+        $ring_group addInst $inst
+        incr repair_cells
+    }
+}
+puts "place: $repair_cells repair cells joined the ring region"
 
 # A tie cell beside some cells breaks the kit's npc.2 rule.
 set_placement_padding -masters $tie_cell -left 1 -right 1
