@@ -34,7 +34,7 @@ more cells and 5% more area, and removed the chain.
 3 Placed result (P2)
 ====================
 
-The placed block has 54,020 standard cells (13,375 buffers) and 39,547 taps,
+The placed block of P2 has 54,020 standard cells (13,375 buffers) and 39,547 taps,
 with 452,788 um2 of cell area and 50% utilization including the macros. The
 worst setup paths at the slow corner are listed below.
 
@@ -52,16 +52,48 @@ U-stage range match (other U and W registers above 3.4 ns)          +2.91 ns
 Hold at ff_n40C_1v95 is +0.165 ns. In shift mode setup is +4.5 ns and hold
 +0.149 ns. The U stage keeps the 2 ns that the changed revision needs.
 
-4 Open
+4 Ring region (P3)
+==================
+
+In P2 the ring node was placed at the west of the south area, beside the core
+registers, not in the free south-east part that the floorplan reserves for it
+(review finding DR-12). A region constraint had no effect there. The ring
+clock domain (154 registers, 389 cells of their own fan-in logic) and the 13
+port buffers of the south pin group now join an exclusive region from 20 um
+east of the south row to the core's east edge. Repair buffers that land in
+the region join it before legalization.
+
+The figures before and after are listed below. The worst path moved to
+``u_buffer_ctrl.engine_bank`` into the engine's port-1 address, through repair
+buffers, which is a shift of the whole placement and not a ring path.
+
+==================================================  ========  ========
+Figure                                              P2        P3
+==================================================  ========  ========
+Ring registers in the region                        0 of 154  154 of 154
+Setup WNS at ss, ``clk``                            +1.711    +1.001
+Setup WNS at ss, ``ring_clk``                       +22.987   +26.012
+Hold at ff, ``clk``                                 +0.165    +0.160
+U-stage worst setup slack                           +2.912    +2.897
+Engine density, 100 um windows, max                 52.7%     52.5%
+Engine density, 50 um windows, max                  60.1%     64.6%
+Ring node density, 100 um windows, max              n/a       25.7%
+==================================================  ========  ========
+
+The specification measures the density provision in 100 um windows. In 50 um
+windows the bins on the halo model's top edge read above 60%, about 13% of
+their free area being repair buffers that are only legalized. A trial at a
+target density of 0.45 brought them to 59.1%, but cost 0.6 ns of setup and
+took the U stage to +0.59 ns, below the 2 ns provision, so it was not kept.
+
+5 Open
 ======
 
-* The ring node was placed at the west of the south area, beside the core
-  registers, not in the free south-east part that the floorplan reserves for
-  it (review finding DR-12). A region constraint had no effect. Its paths run
-  on the 50 ns ring clock, so timing is not affected.
 * ``scan_en`` is a chain of 30 buffers (15.7 ns) because it is unclocked in the
   flow. Shift mode still meets timing.
-* ``u_halo_model.u_macro/dout0[2]`` carries 30 fF against the SRAM's 27.6 fF
-  limit.
+* ``u_halo_model.u_macro/dout0[2]`` carried 30 fF against the SRAM's 27.6 fF
+  limit in P2, and not in P3.
+* P3 has two slew misses of 0.53 ns against 0.50 ns on a 424 um wire over
+  ``u_tile1_slot0``.
 * The wire R and C per layer come from the platform's correlation and were not
   compared with the kit's extraction rules.

@@ -21,6 +21,7 @@ Run    Commit     Stage            WNS (ns)  TNS (ns)  Hold      Overflow  DRC  
 S1     41dbf20    synthesis        n/a       n/a       n/a       n/a       n/a    2.27e6 *    ``LIST_DEPTH`` 64
 P1     fe3aa63    placement        -2.80     -1871     n/a       n/a       n/a    n/a         balance before mapping
 P2     fe3aa63    placement        +1.711    0.000     +0.165    n/a       n/a    452,788     placement target met
+P3     156b400    placement        +1.001    0.000     +0.160    n/a       n/a    n/a         ring region kept
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.

@@ -10,11 +10,12 @@ with a flag word for every return. It is one flat sky130hd block with seven
 
 ![Placed block](runs/place.png)
 
-The picture is the placed block of run P2 (commit fe3aa63). The macros are
+The picture is the placed block of run P3 (commit 156b400). The macros are
 dark, the cells grey, and the registers are coloured by unit: list bank 0
 (blue) and bank 1 (teal) in the middle, the halo engine (red) between them and
 the halo model, ingest (orange) and the core registers (pink) at the west,
-the drain (green) at the east, the ring node (purple) beside the halo model.
+the drain (green) at the east, and the ring node (purple) in its region at
+the east end of the south row.
 
 ## Targets and results
 
@@ -25,8 +26,9 @@ yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | +1.711 ns placed, ideal clocks | P2, fe3aa63 |
-| Hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.165 ns placed, ideal clocks | P2, fe3aa63 |
+| Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | +1.001 ns placed, ideal clocks | P3, 156b400 |
+| Hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.160 ns placed, ideal clocks | P3, 156b400 |
+| Density near engine and ring node (change provision) | <= 60% in 100 um windows | 52.5%, 25.7% | P3, 156b400 |
 | Shift mode, 50 ns | slack >= 0 | setup +4.5 ns, hold +0.149 ns placed | P2, fe3aa63 |
 | Throughput `bench_tile_cycles` | <= 13,000 | 3,526 | B1, 28a29c0 |
 | Cells at first synthesis | about 36,000 | 38,959 at `LIST_DEPTH` 64 | S1, 41dbf20 |
@@ -61,6 +63,7 @@ failed steps. The block is flat, so sign-off timing is already flat timing.
 | `make trace-compare` | Port traces against the RTL before timing work |
 | `make synth floorplan pdn place` | Flow stages, each with its database in `build/bsu/` |
 | `make flow-ci` | Flow through placement, constraint and floorplan checks |
+| `make check-density` | Placement density near the engine and the ring node |
 | `make picture` | Layout picture of the placed block |
 | `make scan-shift` | Shift simulation of every scan chain |
 | `make early` | `signoff run --early` on the placed database |
