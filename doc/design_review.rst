@@ -116,7 +116,8 @@ top-level testbench.
      - Low
      - The ring node and the south pin group stand in the part of the south
        edge that is free of macros (specification 12.2).
-     - Floorplan script and placed density of the first placement
+     - The ring region of the placement script, and the placed picture and
+       density check of run P3
    * - DR-13
      - Port-1 pins lie on three macro edges, not one.
      - Low
