@@ -45,3 +45,47 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops are swapped in at placement and the chains are stitched after it, so the RTL leaves scan_out tied low and scan_in unread."
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+modes  = ["shift"]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+reason = "In test mode the reset synchronizers are bypassed so that the tester drives both resets, which it holds steady while the chains shift."
+
+[[crossing]]
+modes  = ["func"]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_sync.meta"]
+reason = "Outside pin, asserted and released through a two-stage synchronizer on clk."
+
+[[crossing]]
+modes  = ["func"]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.u_sync.meta"]
+reason = "Outside pin, asserted and released through a two-stage synchronizer on ring_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.request", "u_cdc.acknowledge"]
+reason = "Request and acknowledge of the four-phase command handshake."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.u_sync.q", "u_ring_reset.u_sync.q"]
+reason = "Each side of the handshake sees the other side's reset through a two-stage synchronizer and returns to idle."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.bundle_write", "u_cdc.bundle_addr", "u_cdc.bundle_wdata"]
+reason = "Command bundle, held while the request is high and captured when the synchronized request rises."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.bundle_refused", "u_cdc.bundle_rdata"]
+reason = "Response bundle, held while the acknowledge is high and captured when the synchronized acknowledge rises."
