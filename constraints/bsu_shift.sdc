@@ -63,9 +63,11 @@ set_output_delay {*}$ring -max 20.0 $ring_outputs
 
 # The resets are asynchronous and bounded in bsu_common.sdc. A zero delay on
 # the reset's own clock gives that bound a launch point, so that the first
-# synchronizer stage counts as constrained.
-set_input_delay 0.0 {*}$core [get_ports rst_n]
-set_input_delay 0.0 {*}$ring [get_ports ring_rst_n]
+# synchronizer stage counts as constrained. The delay takes no reference pin,
+# so the reset launches at the ideal edge and not after the tree's latency,
+# which the bound's -ignore_clock_latency would not give back.
+set_input_delay 0.0 -clock clk      [get_ports rst_n]
+set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 
 # ------------------------------------------------------------------------------
 # Scan enable
