@@ -143,6 +143,58 @@ $(BUILD)/%.png: $(BUILD)/%.odb scripts/layout_boxes.tcl scripts/layout_picture.p
 picture: $(BUILD)/place.png
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+
+.PHONY: cts groute droute finish clock-report clock-report-fails
+
+cts:    $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+droute: $(BUILD)/route.odb
+finish: $(BUILD)/final.gds
+
+$(BUILD)/cts.inputs: $(SETTINGS) flow/session.tcl flow/cts.tcl $(SDC) $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/groute.inputs: $(SETTINGS) flow/session.tcl flow/groute.tcl $(SDC) $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/route.inputs: $(SETTINGS) flow/session.tcl flow/droute.tcl $(SDC) $(BUILD)/groute.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/final.inputs: $(SETTINGS) flow/session.tcl flow/finish.tcl flow/gds.py $(SDC) $(VIEWS) $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+	@grep "^cts:" $(BUILD)/cts.log
+
+# Global routing stops on any overflow that is left
+$(BUILD)/groute.odb: $(BUILD)/groute.inputs
+	$(call run,$(OPENROAD) flow/groute.tcl,groute)
+	@grep "^groute:" $(BUILD)/groute.log
+
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(call run,$(OPENROAD) flow/droute.tcl,droute)
+	@grep "^droute:" $(BUILD)/droute.log
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/final.inputs
+	$(call run,$(OPENROAD) flow/finish.tcl,finish)
+	@grep "^final:" $(BUILD)/finish.log
+	$(call run,$(PYTHON_EXE) flow/gds.py,gds)
+	@grep "^gds:" $(BUILD)/gds.log
+
+clock-report: $(BUILD)/final.odb
+	$(call run,DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/clock_report.tcl,clock_report)
+	@sed -n '/^Clock latency/,$$p' $(BUILD)/clock_report.log
+
+# The clock report must reject a database without a clock tree
+clock-report-fails: $(BUILD)/place.odb
+	! DATABASE=$(BUILD)/place.odb $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/clock_report_bad.log 2>&1
+	grep -q "^clock_report: FAIL no clock tree" $(BUILD)/clock_report_bad.log
+	@echo "clock_report rejects the placed database"
+
+# ------------------------------------------------------------------------------
 # Reference model and cases
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,233 @@
+# ==============================================================================
+# cts.tcl  Clock trees, post-tree timing repair and legalization
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/session.tcl
+open_stage $build/place.odb
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# A tie cell beside some cells breaks the kit's npc.2 rule.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Non-default rules on the trunk are left off: with them, post-tree repair
+# can stop on ODB-0445 and global routing on GRT-0183.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+clock_tree_synthesis \
+    -root_buf          sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list          $clock_buffers \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -apply_ndr         none
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock tree fixes
+# ------------------------------------------------------------------------------
+
+# The roots stand at the centre of their sinks, so the input's driving cell
+# would drive a wire of a millimetre or more. A buffer beside each clock port,
+# and a second one halfway to the roots when they are far, take that wire and
+# delay every sink of the clock alike.
+set block          [ord::get_db_block]
+set relay_distance 600.0
+foreach port {clk ring_clk} {
+    set bterm [$block findBTerm $port]
+    set box   [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {[$box yMax] / 1000.0 + 20.0}]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -location [list $x $y] -buffer_name ${port}_port_buffer
+
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set net    [[$buffer findITerm X] getNet]
+    set loads  [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getBBox] : [continue]}}]
+    set load_x [expr {[tcl::mathop::+ {*}[lmap box $loads {expr {[$box xCenter] / 1000.0}}]] / [llength $loads]}]
+    set load_y [expr {[tcl::mathop::+ {*}[lmap box $loads {expr {[$box yCenter] / 1000.0}}]] / [llength $loads]}]
+    if {abs($load_x - $x) + abs($load_y - $y) > $relay_distance} {
+        insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+            -location [list [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]] \
+            -buffer_name ${port}_relay_buffer
+    }
+}
+estimate_parasitics -placement
+
+# The tree builder stops branching at 15 sinks a region, and some branches of
+# scattered registers then drive a millimetre or more of wire, past the SDC's
+# slew limit. The loads of such a net are split in two halves along its longer
+# side, and a copy of its buffer, fed from the same net and placed halfway to
+# the second half, drives that half. No branch gains a stage.
+proc split_clock_net {driver suffix} {
+    set block  [ord::get_db_block]
+    set net    [[$driver findITerm X] getNet]
+    set loads  {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+
+    set copy     [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_$suffix"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_$suffix"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $copy_net
+    }
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    lassign [$driver getLocation] x y
+    set x [expr {round(($x + [tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / [llength $moved]) / 2)}]
+    set y [expr {round(($y + [tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved]) / 2)}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+}
+
+set split_slew 0.40
+for {set pass 0} {$pass < 3} {incr pass} {
+    set drivers {}
+    foreach inst [$block getInsts] {
+        if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set worst 0.0
+        set count 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || [get_property $pin clocks] eq ""} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            incr count
+        }
+        if {$worst > $split_slew && $count > 1} {
+            lappend drivers $inst
+            puts [format "cts: split %s, %d loads, slew %.3f ns" [$inst getName] $count $worst]
+        }
+    }
+    if {![llength $drivers]} break
+    foreach driver $drivers {
+        split_clock_net $driver split$pass
+    }
+    estimate_parasitics -placement
+}
+
+# The builder hangs the register tree behind a chain of delay buffers, sized
+# to the average of the macro branch, in which the gated branches come out
+# earlier. The ungated registers, among them most port registers, then lag
+# the clock's mean. Buffers of the chain are removed, nearest the register
+# tree first, while that lag exceeds half a buffer.
+proc tree_nets {root} {
+    set nets  {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set net [[$current findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        lappend nets [$net getName]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[$load getMaster] getName]]} {
+                lappend queue $load
+            }
+        }
+    }
+    return $nets
+}
+
+proc mean_latency {clock {nets {}}} {
+    sta::worst_slack -max
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[llength $nets] && [get_full_name [get_nets -of_objects $pin]] ni $nets} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+set chain_lag 0.15
+foreach clock {clk ring_clk} {
+    set root [$block findInst clkbuf_regs_0_$clock]
+    if {$root eq "NULL"} continue
+    set nets [tree_nets $root]
+    while {1} {
+        set output [[[$root findITerm A] getNet] getFirstOutput]
+        if {$output eq "NULL" || ![string match delaybuf_* [[$output getInst] getName]]} break
+        set driver [$output getInst]
+        set lag [expr {[mean_latency $clock $nets] - [mean_latency $clock]}]
+        if {$lag < $chain_lag} break
+        puts [format "cts: register tree of %s lags by %.3f ns, %s removed" $clock $lag [$driver getName]]
+        set input  [[$driver findITerm A] getNet]
+        set output [[$driver findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+    }
+}
+
+estimate_parasitics -placement
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Propagated constraints
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the mean register arrival, which exists only
+# once the tree is built, so the mode's SDC is read again.
+set ::clock_tree_built 1
+read_sdc constraints/bsu_func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts [format "cts: before repair, setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+repair_design -slew_margin 10
+
+# Hold is repaired with margin at both corners, because routing and the
+# sign-off extraction move the fast corner by a few tens of picoseconds.
+set hold_margin 0.1
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+connect_supplies
+
+write_db $build/cts.odb
+report_stage cts
+
+set report $build/cts.rpt
+report_clock_skew -setup -digits 3 >> $report
+report_clock_skew -hold  -digits 3 >> $report
+report_clock_latency -digits 3 >> $report

@@ -1,0 +1,62 @@
+# ==============================================================================
+# groute.tcl  Global routing, incremental repair and antenna repair
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/session.tcl
+set ::clock_tree_built 1
+open_stage $build/cts.odb
+
+# A tie cell beside some cells breaks the kit's npc.2 rule.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# Light derating: the block fills about a quarter of the tracks, and heavier
+# values (0.45 and 0.35 on met1 and met2) left thousands of overflows in the
+# channels between the macro rows.
+set_global_routing_layer_adjustment met1 0.10
+set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+
+set congestion_report $build/groute_congestion.rpt
+global_route -congestion_report_file $congestion_report -congestion_iterations 50 -verbose
+
+estimate_parasitics -global_routing
+puts [format "groute: after routing, setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# ------------------------------------------------------------------------------
+# Incremental repair
+# ------------------------------------------------------------------------------
+
+# Routed wires turn some slacks bad. Repair runs on the routed parasitics,
+# and only the nets that legalization then moves are routed again.
+# repair_design is left out: on routed parasitics it had not finished its
+# first pass over 56,000 nets after ten minutes.
+set hold_margin 0.05
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+    repair_timing -setup -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/groute_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The margin leaves room for the detailed router's longer wires.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $build/groute_antennas.rpt
+connect_supplies
+
+estimate_parasitics -global_routing
+write_db $build/groute.odb
+report_stage groute

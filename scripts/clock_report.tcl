@@ -1,0 +1,180 @@
+# ==============================================================================
+# clock_report.tcl  Clock skew and insertion delay per mode and corner
+# ==============================================================================
+# Usage, from the project's root:
+#   DATABASE=build/bsu/final.odb openroad -exit -no_init scripts/clock_report.tcl
+
+source flow/settings.tcl
+
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/final.odb"}]
+set spef     $build/clock_report.spef
+set modes    {func shift}
+set corners  {ss_100C_1v60 ff_n40C_1v95}
+
+# A leaf net of a built tree drives a cluster of sinks. A clock net wider than
+# this has no tree below it.
+set max_leaf_fanout 64
+
+proc fail {message} {
+    puts "clock_report: FAIL $message"
+    exit 1
+}
+
+# ------------------------------------------------------------------------------
+# One mode at one corner
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(CLOCK_REPORT_MODE)]} {
+    set mode   $::env(CLOCK_REPORT_MODE)
+    set corner $::env(CLOCK_REPORT_CORNER)
+
+    define_corners $corner
+    read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+    read_liberty -corner $corner $sram_lib
+    read_db $database
+    set ::clock_tree_built 1
+    read_sdc constraints/bsu_$mode.sdc
+    read_spef $spef
+    sta::worst_slack_cmd max
+
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set pins [all_registers -clock $clock -clock_pins]
+        if {[llength $pins] == 0} { fail "$mode $corner: clock $name reaches no register" }
+
+        # Late arrival of the rising clock at each sink
+        set latencies {}
+        set macro_latencies {}
+        set max_slew 0.0
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival]} {
+                fail "$mode $corner: no arrival of $name at [get_full_name $pin]"
+            }
+            set slew [get_property $pin slew_max_rise]
+            if {[string is double -strict $slew]} {
+                set max_slew [expr {max($max_slew, $slew)}]
+            }
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram} {
+                lappend macro_latencies $arrival
+            } else {
+                lappend latencies $arrival
+            }
+        }
+        if {[llength $latencies] == 0} { fail "$mode $corner: clock $name reaches no register" }
+
+        set all     [concat $latencies $macro_latencies]
+        set minimum [tcl::mathfunc::min {*}$all]
+        set maximum [tcl::mathfunc::max {*}$all]
+        set mean    [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        set skew    [expr {$maximum - $minimum}]
+        if {[llength $macro_latencies]} {
+            set macro_mean [expr {[tcl::mathop::+ {*}$macro_latencies] / [llength $macro_latencies]}]
+            set macro_offset [format %.3f [expr {$macro_mean - $mean}]]
+        } else {
+            set macro_offset -
+        }
+        puts [format "clock_report: row %s %s %s %d %d %.3f %.3f %.3f %.3f %s %.0f" \
+            $mode $corner $name [llength $latencies] [llength $macro_latencies] \
+            $minimum $mean $maximum $skew $macro_offset [expr {$max_slew * 1000}]]
+    }
+    exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics and utilization
+# ------------------------------------------------------------------------------
+
+if {![file exists $database]} { fail "no database $database" }
+read_db $database
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Tree check: no net may drive more register clock pins than a leaf
+set widest 0
+foreach net [$block getNets] {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { incr count }
+    }
+    if {$count > $widest} {
+        set widest  $count
+        set busiest [$net getName]
+    }
+}
+if {$widest == 0} { fail "no register clock pin found" }
+if {$widest > $max_leaf_fanout} {
+    fail "no clock tree, net $busiest drives $widest register clock pins"
+}
+
+file delete -force $spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+if {![file exists $spef] || [file size $spef] == 0} { fail "no parasitics extracted from $database" }
+
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+# Starting utilization counts the synthesized netlist's cells and macros
+set synth_report $build/synth_cells.rpt
+if {![file exists $synth_report]} { fail "no synthesis report $synth_report" }
+set synth_area ""
+set handle [open $synth_report]
+while {[gets $handle line] >= 0} {
+    regexp {Chip area for module .*: ([0-9.]+)} $line -> synth_area
+}
+close $handle
+if {$synth_area eq ""} { fail "no chip area in $synth_report" }
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# ------------------------------------------------------------------------------
+# Sessions
+# ------------------------------------------------------------------------------
+
+# Each mode and corner is timed in a session of its own, as at sign-off, so
+# that no constraint or library of another is left loaded.
+set rows {}
+foreach mode $modes {
+    foreach corner $corners {
+        set ::env(CLOCK_REPORT_MODE)   $mode
+        set ::env(CLOCK_REPORT_CORNER) $corner
+        if {[catch {exec openroad -exit -no_init [info script] 2>@1} output]} {
+            puts $output
+            fail "session of $mode at $corner stopped"
+        }
+        set found 0
+        foreach line [split $output "\n"] {
+            if {[regexp {^clock_report: FAIL} $line]} { fail [string range $line 20 end] }
+            if {![regexp {^clock_report: row (.*)$} $line -> row]} continue
+            if {[llength $row] != 11} { fail "unparsed line: $line" }
+            lappend rows $row
+            incr found
+        }
+        if {$found == 0} { fail "session of $mode at $corner measured no clock" }
+    }
+}
+unset ::env(CLOCK_REPORT_MODE) ::env(CLOCK_REPORT_CORNER)
+
+# ------------------------------------------------------------------------------
+# Table
+# ------------------------------------------------------------------------------
+
+set format "%-6s %-13s %-9s %9s %7s %9s %9s %9s %9s %12s %10s"
+puts ""
+puts "Clock latency at register and macro clock pins, late rising arrival (ns)"
+puts [format $format mode corner clock registers macros min mean max skew macro-offset "slew (ps)"]
+foreach row $rows {
+    puts [format $format {*}$row]
+}
+puts ""
+puts [format "Core area                %10.0f um2" $core_area]
+puts [format "Starting utilization     %10.2f %%  (synthesized cells and macros)" [expr {100.0 * $synth_area / $core_area}]]
+puts [format "Final utilization        %10.2f %%  (placed cells and macros, no fill)" [expr {100.0 * $placed_area / $core_area}]]
+puts "clock_report: PASS"
