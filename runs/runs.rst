@@ -11,6 +11,7 @@ Spoonsel-BSU runs
 ===========
 
 Every run that decided something is listed below, with the stage it reached.
+R1 ran on the P2 placement.
 Setup figures are at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty, hold
 figures at ff_n40C_1v95. Placement figures use ideal clocks and estimated
 wires. Area is the standard-cell area without taps.
@@ -22,6 +23,8 @@ S1     41dbf20    synthesis        n/a       n/a       n/a       n/a       n/a  
 P1     fe3aa63    placement        -2.80     -1871     n/a       n/a       n/a    n/a         balance before mapping
 P2     fe3aa63    placement        +1.711    0.000     +0.165    n/a       n/a    452,788     placement target met
 P3     156b400    placement        +1.001    0.000     +0.160    n/a       n/a    n/a         ring region kept
+R1     ee79e7a    clock tree       +0.093    0.000     +0.094    n/a       n/a    n/a         tree structure
+R1     ee79e7a    global route     n/a       n/a       n/a       419       n/a    n/a         stopped, macro edges
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
@@ -34,3 +37,4 @@ The records below give cause, fix and figures of each run.
 * ``runs/S1_list_depth.rst``, first synthesis and the choice of ``LIST_DEPTH``
 * ``runs/P1_placement.rst``, first placements and the synthesis fix
 * ``runs/B1_bench.rst``, testbench and mutant runs
+* ``runs/R1_route_trial.rst``, the first clock tree and global route
