@@ -21,8 +21,9 @@ the east end of the south row.
 
 The targets are the specification's. Every figure names its run (records in
 `runs/`) and the commit it came from. The block is **not signed off**: the
-flow has reached placement, and no `signoff` run over a whole layout exists
-yet.
+flow has reached global routing, which stops on 419 overflows at the macros'
+up-facing pin edges (run R1), so no routed layout, GDS or whole `signoff`
+run exists yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -36,7 +37,9 @@ yet.
 | Testbench on RTL | BENCH PASS in every run | 12 of 12 runs | B1, c355d3e |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | B1, c355d3e |
 | Scan | every flop, 8 chains | 5,514 flops, chains of 765 to 766 and 154 | P2, fe3aa63 |
-| Clock tree, routing, DRC, LVS, antennas | clean | not run yet | |
+| Clock tree, setup and hold after repair, placement parasitics | slack >= 0 | +0.093 ns, +0.094 ns | R1, ee79e7a |
+| Global route overflow | 0 | 419 | R1, ee79e7a |
+| Detailed routing, DRC, LVS, antennas | clean | not run yet | |
 | Static IR drop | 3% per rail | not run yet | |
 | ECO revision | all of the above | not started | |
 
@@ -62,6 +65,7 @@ failed steps. The block is flat, so sign-off timing is already flat timing.
 | `make xcheck` | Four-state reset check in Icarus |
 | `make trace-compare` | Port traces against the RTL before timing work |
 | `make synth floorplan pdn place` | Flow stages, each with its database in `build/bsu/` |
+| `make cts groute droute finish` | Clock tree, routing, final views and GDS |
 | `make flow-ci` | Flow through placement, constraint and floorplan checks |
 | `make check-density` | Placement density near the engine and the ring node |
 | `make picture` | Layout picture of the placed block |
