@@ -34,7 +34,7 @@ The area marked * is Yosys's chip area, macros included.
 
 The records below give cause, fix and figures of each run.
 
-* ``runs/S1_list_depth.rst``, first synthesis and the choice of ``LIST_DEPTH``
-* ``runs/P1_placement.rst``, first placements and the synthesis fix
-* ``runs/B1_bench.rst``, testbench and mutant runs
-* ``runs/R1_route_trial.rst``, the first clock tree and global route
+* S1 First synthesis and list depth
+* P1 First placements of the block, with P2 and P3
+* B1 Testbench and mutant runs
+* R1 First clock tree and global route

@@ -74,8 +74,9 @@ failed steps. The block is flat, so sign-off timing is already flat timing.
 
 ## Documents
 
-- `doc/spec.rst`, the block specification, with floorplan and clocking
-- `doc/interface.rst`, ports, registers and ordering rules
-- `doc/design_review.rst`, the review findings and their tests
-- `doc/verification.rst`, the testbench runs and own checks
-- `runs/runs.rst`, the run table and records
+- Block specification, with floorplan and clocking (`doc/spec.rst`)
+- Interface specification, ports, registers and ordering rules (`doc/interface.rst`)
+- Design review, the findings and their tests (`doc/design_review.rst`)
+- Verification, the testbench runs and own checks (`doc/verification.rst`)
+- Integration notes (`doc/integration.rst`)
+- Run table and run records (`runs/`)
