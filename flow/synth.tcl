@@ -33,6 +33,15 @@ read_slang {*}$slang_args {*}$design_files
 hierarchy -check -top $design_top
 
 # ------------------------------------------------------------------------------
+# Register arrays
+# ------------------------------------------------------------------------------
+
+# read_slang reads each unpacked array as a memory, whose words synth widens,
+# so flip-flops lost the element's index. Mapped first, each element keeps it.
+memory_collect
+memory_map
+
+# ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
 
