@@ -62,7 +62,16 @@ Nine settings were tried. Heavier layer adjustments made it worse (0.45 and
 (0.10 and 0.05) gave 419. Moving the routing grid origin, adjusting regions
 and blocking over the macros changed nothing.
 
-3 Next
+3 Clock tree on the ring-region placement (R2)
+==============================================
+
+The same clock tree stage on the P3 placement, with the reset input delays
+launched at the ideal edge, took setup to -0.498 ns and hold to -0.729 ns
+before repair, and to +0.382 ns and +0.099 ns after it, with placement
+parasitics. The block then holds 56,122 cells, taps left out. Global routing
+was not run on it.
+
+4 Next
 ======
 
 The cause lies in the macros' vertical positions against the global-routing

@@ -37,7 +37,7 @@ run exists yet.
 | Testbench on RTL | BENCH PASS in every run | 12 of 12 runs | B1, c355d3e |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | B1, c355d3e |
 | Scan | every flop, 8 chains | 5,514 flops, chains of 765 to 766 and 154 | P2, fe3aa63 |
-| Clock tree, setup and hold after repair, placement parasitics | slack >= 0 | +0.093 ns, +0.094 ns | R1, ee79e7a |
+| Clock tree, setup and hold after repair, placement parasitics | slack >= 0 | +0.382 ns, +0.099 ns | R2, ee79e7a |
 | Global route overflow | 0 | 419 | R1, ee79e7a |
 | Detailed routing, DRC, LVS, antennas | clean | not run yet | |
 | Static IR drop | 3% per rail | not run yet | |
