@@ -10,10 +10,10 @@ Spoonsel-BSU integration notes
 1 Block
 =======
 
-``bsu`` is one hard block of 2756.24 by 1837.49 um in sky130hd, with seven
+``bsu`` is one hard block of about 2754 by 1836 um in sky130hd, with seven
 SRAM macros inside. Signals use met1 to met4. The supply pins ``VDD`` and
 ``VSS`` are on met5, where the chip grid joins them. The block is placed once
-on the chip.
+on the chip. The outline is fixed when the RTL is frozen.
 
 2 Clocks and resets
 ===================

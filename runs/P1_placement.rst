@@ -86,7 +86,31 @@ their free area being repair buffers that are only legalized. A trial at a
 target density of 0.45 brought them to 59.1%, but cost 0.6 ns of setup and
 took the U stage to +0.59 ns, below the 2 ns provision, so it was not kept.
 
-5 Open
+5 Register names (P4)
+=====================
+
+The RTL comparison of sign-off could not pair about 1,700 registers, because
+synthesis widened the words of the register arrays that the RTL reader takes
+as memories, and list-entry flops lost their element index. Synthesis now
+maps the arrays before anything else. The comparison then passes on the
+synthesized netlist, and the netlist has 1.6% fewer cells (43,230). Placed
+again in a clean clone by the CI run, the block gave the figures below.
+
+==================================================  ========
+Figure                                              P4
+==================================================  ========
+Die                                                 2754.32 x 1836.21 um
+Starting utilization                                46.06%
+Setup WNS at ss, ideal clocks                       +0.752 ns
+Hold WNS at ff                                      +0.165 ns
+Scan flops, chains 0 to 6 and 7                     5,508, 764 to 765 and 154
+Engine density, 100 um windows, max                 59.6%
+Ring node density, 100 um windows, max              27.3%
+==================================================  ========
+
+The engine's densest window now stands at 59.6%, close to the 60% provision.
+
+6 Open
 ======
 
 * ``scan_en`` is a chain of 30 buffers (15.7 ns) because it is unclocked in the

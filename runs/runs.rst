@@ -26,6 +26,7 @@ P3     156b400    placement        +1.001    0.000     +0.160    n/a       n/a  
 R1     ee79e7a    clock tree       +0.093    0.000     +0.094    n/a       n/a    n/a         tree structure
 R1     ee79e7a    global route     n/a       n/a       n/a       419       n/a    n/a         stopped, macro edges
 R2     ee79e7a    clock tree       +0.382    0.000     +0.099    n/a       n/a    n/a         tree on P3
+P4     359dab2    placement        +0.752    0.000     +0.165    n/a       n/a    n/a         register names kept
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.

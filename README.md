@@ -10,7 +10,7 @@ with a flag word for every return. It is one flat sky130hd block with seven
 
 ![Placed block](runs/place.png)
 
-The picture is the placed block of run P3 (commit 156b400). The macros are
+The picture is the placed block of run P4 (commit 359dab2). The macros are
 dark, the cells grey, and the registers are coloured by unit: list bank 0
 (blue) and bank 1 (teal) in the middle, the halo engine (red) between them and
 the halo model, ingest (orange) and the core registers (pink) at the west,
@@ -27,16 +27,17 @@ run exists yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | +1.001 ns placed, ideal clocks | P3, 156b400 |
-| Hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.160 ns placed, ideal clocks | P3, 156b400 |
-| Density near engine and ring node (change provision) | <= 60% in 100 um windows | 52.5%, 25.7% | P3, 156b400 |
+| Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | +0.752 ns placed, ideal clocks | P4, 359dab2 |
+| Hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.165 ns placed, ideal clocks | P4, 359dab2 |
+| Density near engine and ring node (change provision) | <= 60% in 100 um windows | 59.6%, 27.3% | P4, 359dab2 |
 | Shift mode, 50 ns | slack >= 0 | setup +4.5 ns, hold +0.149 ns placed | P2, fe3aa63 |
 | Throughput `bench_tile_cycles` | <= 13,000 | 3,526 | B1, 28a29c0 |
 | Cells at first synthesis | about 36,000 | 38,959 at `LIST_DEPTH` 64 | S1, 41dbf20 |
-| Outline | 3:2 at 46% starting utilization | 2756.24 x 1837.49 um, 46.09% | P2, fe3aa63 |
+| Cells, current synthesis | about 36,000 | 43,230 at `LIST_DEPTH` 64 | P4, 359dab2 |
+| Outline | 3:2 at 46% starting utilization | 2754.32 x 1836.21 um, 46.06% (not frozen yet) | P4, 359dab2 |
 | Testbench on RTL | BENCH PASS in every run | 12 of 12 runs | B1, c355d3e |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | B1, c355d3e |
-| Scan | every flop, 8 chains | 5,514 flops, chains of 765 to 766 and 154 | P2, fe3aa63 |
+| Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact | P4, 359dab2 |
 | Clock tree, setup and hold after repair, placement parasitics | slack >= 0 | +0.382 ns, +0.099 ns | R2, ee79e7a |
 | Global route overflow | 0 | 419 | R1, ee79e7a |
 | Detailed routing, DRC, LVS, antennas | clean | not run yet | |
