@@ -6,7 +6,7 @@ flash-lidar receiver. It takes the two strongest returns of every pixel of a
 finds saturated returns, subtracts each one's modelled lens halo from its
 7 x 7 neighbourhood, and streams the cleaned tiles to the point-cloud builder
 with a flag word for every return. It is one flat sky130hd block with seven
-512 x 32 SRAMs, closed at 75 MHz.
+512 x 32 SRAMs, built to close at 75 MHz.
 
 ![Placed block](runs/place.png)
 
