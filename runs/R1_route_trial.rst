@@ -71,14 +71,37 @@ before repair, and to +0.382 ns and +0.099 ns after it, with placement
 parasitics. The block then holds 56,122 cells, taps left out. Global routing
 was not run on it.
 
-4 Next
+4 Global route on the P4 placement (R3)
+=======================================
+
+The placement of P4 (commit 359dab2, flow scripts of commit 9dae56a) was run
+through the clock tree and global routing in one make run. The tree met
++0.074 ns setup and +0.092 ns hold after repair (-1.739 ns and -0.349 ns
+before). Global routing stopped with 4,262 overflows, listed below.
+
+=====  ========  ========
+Layer  Usage     Overflow
+=====  ========  ========
+met1   31.7%     862
+met2   35.4%     2,855
+met3   21.7%     364
+met4   22.9%     181
+=====  ========  ========
+
+Here the overflow is spread over the south macro row (y from about 365 to
+470 um, x from about 800 to 1,400 um over ``u_tile1_slot1``) and the macro
+edges, and the most frequent named nets are the tile read-data captures
+(``tile_dout1_q``). The plan turns each macro's port-1 read data outward, so
+the captured data of all six tile macros crosses its macro to reach the
+engine in the central channel, where only met4 is free of the macro's own
+obstructions and the grid's met4 straps take part of it. The edge overflow
+of R1 and this one have the same root.
+
+5 Next
 ======
 
-The cause lies in the macros' vertical positions against the global-routing
-grid. The next run moves the up-facing macro edges in the floorplan script
-and judges the result at global routing.
-
-A separate run that allowed the congestion reached the end of global routing
-with setup at -1.543 ns and hold at -0.389 ns, and 6,434 slew misses because
-``repair_design`` was left out on routed parasitics. It is not a stage result
-and decided nothing beyond the above.
+The read-data path decides the routing. The next trial routes the captured
+read data around the macros through the side channels, widened as needed,
+or turns the port-1 edge towards the central channel and checks the
+port-0 pins against the strips instead. It is judged at global routing
+before any detailed route.

@@ -11,7 +11,7 @@ Spoonsel-BSU runs
 ===========
 
 Every run that decided something is listed below, with the stage it reached.
-R1 ran on the P2 placement and R2 on the P3 placement.
+R1 ran on the P2 placement, R2 on P3 and R3 on P4.
 Setup figures are at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty, hold
 figures at ff_n40C_1v95. Placement figures use ideal clocks and estimated
 wires. Area is the standard-cell area without taps.
@@ -27,6 +27,8 @@ R1     ee79e7a    clock tree       +0.093    0.000     +0.094    n/a       n/a  
 R1     ee79e7a    global route     n/a       n/a       n/a       419       n/a    n/a         stopped, macro edges
 R2     ee79e7a    clock tree       +0.382    0.000     +0.099    n/a       n/a    n/a         tree on P3
 P4     359dab2    placement        +0.752    0.000     +0.165    n/a       n/a    n/a         register names kept
+R3     9dae56a    clock tree       +0.074    0.000     +0.092    n/a       n/a    n/a         tree on P4
+R3     9dae56a    global route     n/a       n/a       n/a       4,262     n/a    n/a         read data over macros
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.

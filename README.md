@@ -21,9 +21,9 @@ the east end of the south row.
 
 The targets are the specification's. Every figure names its run (records in
 `runs/`) and the commit it came from. The block is **not signed off**: the
-flow has reached global routing, which stops on 419 overflows at the macros'
-up-facing pin edges (run R1), so no routed layout, GDS or whole `signoff`
-run exists yet.
+flow has reached global routing, which stops on overflow where the captured
+port-1 read data crosses the tile macros (runs R1 and R3), so no routed
+layout, GDS or whole `signoff` run exists yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -39,7 +39,7 @@ run exists yet.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | B1, c355d3e |
 | Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact | P4, 359dab2 |
 | Clock tree, setup and hold after repair, placement parasitics | slack >= 0 | +0.382 ns, +0.099 ns | R2, ee79e7a |
-| Global route overflow | 0 | 419 | R1, ee79e7a |
+| Global route overflow | 0 | 4,262 on P4 (419 on P2) | R3, 9dae56a |
 | Detailed routing, DRC, LVS, antennas | clean | not run yet | |
 | Static IR drop | 3% per rail | not run yet | |
 | ECO revision | all of the above | not started | |
