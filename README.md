@@ -38,7 +38,7 @@ layout, GDS or whole `signoff` run exists yet.
 | Testbench on RTL | BENCH PASS in every run | 12 of 12 runs | B1, c355d3e |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | B1, c355d3e |
 | Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact | P4, 359dab2 |
-| Clock tree, setup and hold after repair, placement parasitics | slack >= 0 | +0.382 ns, +0.099 ns | R2, ee79e7a |
+| Clock tree, setup and hold after repair, placement parasitics | slack >= 0 | +0.074 ns, +0.092 ns | R3, 9dae56a |
 | Global route overflow | 0 | 4,262 on P4 (419 on P2) | R3, 9dae56a |
 | Detailed routing, DRC, LVS, antennas | clean | not run yet | |
 | Static IR drop | 3% per rail | not run yet | |
