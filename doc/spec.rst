@@ -479,9 +479,17 @@ every tile macro then faces the central channel, and port-1 read data (top
 edge) faces outward, with a strip of at least 40 um to the die edge. Channels
 between macros of a row are at least 60 um wide for the side pins. The central
 channel holds ingest at the west end, the list banks and the engine in the
-middle and the drain unit at the east end. ``u_halo_model`` stands in the
-central channel next to the engine. The south row leaves about 600 um of core
-width free at one end, where the ring node and the south pin group stand.
+middle and the drain unit at the east end. The south row leaves about 600 um
+of core width free at one end, where the ring node and the south pin group
+stand.
+
+``u_halo_model`` (R0) stands at the east end of the central channel, half way
+between the rows, with a 60 um strip to the east core edge for its port-1
+address pins. Its read data faces north and the engine lies to its west. It
+is kept out of the x range of the middle column because there it would close
+the way between the south row and the engine: the wires of the middle south
+macro would have to pass over two macros, whose met1 to met3 and most of whose
+met4 are blocked (run R3 in the run records).
 
 12.3 Pins
 ---------

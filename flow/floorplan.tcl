@@ -104,12 +104,15 @@ foreach layer [array names x_track] {
 # Port 0 then faces the central channel and port-1 read data the die edge.
 set channel      [snap_up 60.0 $site_width]
 set edge_strip   40.0
-set halo_gap     100.0
 
-# Global routing cells are 15 met2 pitches. A macro edge lying just inside a
-# cell boundary leaves that cell's capacity to the pins along the edge.
+# Global routing cells are 15 met2 pitches. The global router blocks the
+# upward edge of the highest cell that a macro's obstruction reaches, leaving
+# one track for each pin there. An up-facing pin edge therefore lies 0.4 um
+# above a cell boundary: the obstructions stop 0.62 um short of the edge and
+# end in the cell below, and the cell above the pins keeps its capacity. A
+# down-facing edge may lie anywhere.
 set gcell        [expr {15 * 0.46}]
-set gcell_inset  0.8
+set top_inset    0.4
 
 set macro_width  0.0
 set macro_height 0.0
@@ -121,16 +124,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# South row: port-0 edge on top, just above a global routing cell boundary
-set south_top [expr {ceil(($core_y0 + $edge_strip + $macro_height - $gcell_inset) / $gcell) * $gcell + $gcell_inset}]
+# South row: port-0 edge on top
+set south_top [expr {ceil(($core_y0 + $edge_strip + $macro_height - $top_inset) / $gcell) * $gcell + $top_inset}]
 set south_y   [expr {$south_top - $macro_height}]
 
-# North row: port-0 edge at the bottom, just below a boundary
-set north_y   [expr {floor(($core_y1 - $edge_strip - $macro_height + $gcell_inset) / $gcell) * $gcell - $gcell_inset}]
+# North row: read-data edge on top
+set north_top [expr {floor(($core_y1 - $edge_strip - $top_inset) / $gcell) * $gcell + $top_inset}]
+set north_y   [expr {$north_top - $macro_height}]
 
-# Halo model: in the central channel under the engine, read data facing north
-set halo_top  [expr {ceil(($south_top + $halo_gap + $macro_height - $gcell_inset) / $gcell) * $gcell + $gcell_inset}]
+# Halo model: at the east end of the central channel, half way up, read data
+# facing north, with a strip of one channel width to the east core edge for
+# its port-1 address pins. Above the middle south macro (run R3) it cut the
+# way of every wire between the south row and the engine, which the global
+# router could not take round it.
+set channel_mid [expr {($south_top + $north_y) / 2.0}]
+set halo_top  [expr {ceil(($channel_mid + $macro_height / 2.0 - $top_inset) / $gcell) * $gcell + $top_inset}]
 set halo_y    [expr {$halo_top - $macro_height}]
+set halo_x    [expr {floor(($core_x1 - $channel - $macro_width) / $site_width) * $site_width}]
 
 set placed 0
 foreach inst [$block getInsts] {
@@ -147,8 +157,7 @@ foreach inst [$block getInsts] {
             set orientation MX
         }
     } elseif {$name eq "u_halo_model.u_macro"} {
-        set x [expr {$core_x0 + 1 * ($macro_width + $channel)}]
-        set location [list $x $halo_y]
+        set location [list $halo_x $halo_y]
         set orientation R0
     } else {
         utl::error FLW 1 "macro $name has no place in the floorplan"

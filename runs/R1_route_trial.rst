@@ -97,11 +97,61 @@ engine in the central channel, where only met4 is free of the macro's own
 obstructions and the grid's met4 straps take part of it. The edge overflow
 of R1 and this one have the same root.
 
-5 Next
-======
+5 Halo model moved east (R4)
+============================
 
-The read-data path decides the routing. The next trial routes the captured
-read data around the macros through the side channels, widened as needed,
-or turns the port-1 edge towards the central channel and checks the
-port-0 pins against the strips instead. It is judged at global routing
-before any detailed route.
+Read net by net, the R3 overflow had a plain cause. Of the 273 nets that ran
+straight through blocked routing cells, most joined a repair buffer just
+above the south row (y about 476 um) to one just above the halo model
+(y about 990 um) at the same x. The halo model stood above the middle south
+macro, so every wire between that macro's region and the engine had to pass
+over two macros, and the macros block met1 to met3 and met4 between x 116 and
+598 um of their width. The router left them there rather than take them round.
+
+The halo model was moved to the east end of the central channel, half way
+between the rows, with a 60 um strip to the east core edge (commit of this
+record). Placement then gave +0.999 ns setup, the tree +0.077 ns setup and
++0.088 ns hold after repair, and global routing fell from 4,262 to 427
+overflows.
+
+The 427 were on two rows of routing cells only, at y = 469.2 and 1780.2 um,
+the up-facing pin edges of the south and north rows, with capacities of 0 to
+2 on each vertical edge. The router's source explains it. For a vertical
+layer an obstruction blocks the upward edge of the highest routing cell that
+it reaches, however little of that cell it covers, and each north-edge pin
+then gets one track back. The SRAM's met2 and met4 obstructions stop 0.62 um
+short of its edge. With the edge 0.8 um above a cell boundary (south row) or
+1.74 um (north row), the obstructions reached into the cell row above the
+boundary, and that row kept one track per pin for every net along the edge.
+
+6 Up-facing macro edges 0.4 um above a boundary (R5)
+====================================================
+
+Every up-facing pin edge (the south row's port-0 edge, the north row's and
+the halo model's read-data edges) now lies 0.4 um above a routing cell
+boundary, so the obstructions end in the cell below. Down-facing edges keep
+their capacity wherever they lie and follow from the macro height. Moving the
+grid origin by ``global_route -grid_origin {0 400}`` on the R4 tree gave the
+same 427 overflows in the same cells, so the tool does not apply that option,
+which also explains the earlier trial on P2 that changed nothing.
+
+==================================  =============  =============  =========
+Figure                              R3             R4             R5
+==================================  =============  =============  =========
+Halo model                          centre         east end       east end
+Up-facing edge above cell boundary  0.8 / 1.74 um  0.8 / 1.74 um  0.4 um
+Placement setup WNS                 +0.752 ns      +0.999 ns      +1.292 ns
+Tree setup after repair             +0.074 ns      +0.077 ns      +0.088 ns
+Tree hold after repair              +0.092 ns      +0.088 ns      +0.090 ns
+Global route overflow               4,262          427            0
+==================================  =============  =============  =========
+
+The global route of R5 used 31.6% of met1, 34.2% of met2, 26.6% of met3 and
+28.7% of met4. Its antenna repair then placed 13,409 diodes in five rounds and
+left 13 nets over the rule, and the diodes' load took the worst setup slack
+from +0.001 ns after timing repair to -0.385 ns (TNS -3.5 ns) and hold to
+-0.157 ns. The stage now repairs antennas first and timing after them.
+
+The placement of R5 also put the engine's registers at 61.7% of the free sites
+in a 100 um window at the south row's edge, against the 60% of the change
+provision, so the placement density target was lowered from 0.50 to 0.45.
