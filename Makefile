@@ -195,6 +195,41 @@ clock-report-fails: $(BUILD)/place.odb
 	@echo "clock_report rejects the placed database"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+.PHONY: handoff
+
+HANDOFF              := $(BUILD)/handoff
+HANDOFF_CORNERS      := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+PLACEMENT_PARASITICS ?= 0
+
+handoff: $(HANDOFF)/bsu.lef $(HANDOFF)/bsu.v $(SDC:constraints/%=$(HANDOFF)/%) \
+         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bsu_$(corner).lib $(HANDOFF)/bsu_$(corner).spef)
+
+$(BUILD)/handoff.inputs: $(SETTINGS) flow/handoff.tcl $(SDC) $(VIEWS) $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) PLACEMENT_PARASITICS=$(PLACEMENT_PARASITICS)
+
+$(HANDOFF)/bsu.lef: $(BUILD)/handoff.inputs
+	$(call run,VIEW=abstract $(OPENROAD) flow/handoff.tcl,handoff_abstract)
+	@grep "^handoff:" $(BUILD)/handoff_abstract.log
+
+# Each corner's model comes from an OpenROAD session of its own. With several
+# corners loaded, write_timing_model gives the fast model the slow corner's
+# clock-to-output, which hides hold misses at the top.
+$(HANDOFF)/bsu_%.lib $(HANDOFF)/bsu_%.spef: $(BUILD)/handoff.inputs
+	$(call run,VIEW=$* PLACEMENT_PARASITICS=$(PLACEMENT_PARASITICS) $(OPENROAD) flow/handoff.tcl,handoff_$*)
+	@grep "^handoff:" $(BUILD)/handoff_$*.log
+
+$(HANDOFF)/bsu.v: $(BUILD)/final.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
 # Reference model and cases
 # ------------------------------------------------------------------------------
 
@@ -261,6 +296,40 @@ scan-shift-fails: $(BUILD)/place.v
 	grep -q "^scan: chains 0 to 6 differ" $(BUILD)/scan_fault_swap.log
 	grep -q "^SCAN SHIFT FAIL" $(BUILD)/scan_fault_swap.log
 	@echo "scan_shift rejects the broken chains"
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff signoff-run power-sources scan-shift-final
+
+# The configuration names the files of build/bsu, so sign-off runs there only.
+SIGNOFF_STEPS := signoff-run scan-shift-final xcheck clock-report check-floorplan trace-compare
+
+power-sources: $(BUILD)/bsu_power.toml
+
+$(BUILD)/bsu_power.toml: $(BUILD)/final.odb scripts/power_sources.tcl
+	$(call run,DATABASE=$< OUTPUT=$@ $(OPENROAD) scripts/power_sources.tcl,power_sources)
+	@grep "^power_sources:" $(BUILD)/power_sources.log
+
+signoff-run: $(BUILD)/final.gds $(BUILD)/bsu_power.toml
+	@[ "$(BUILD)" = build/bsu ] || { echo "signoff: BUILD must be build/bsu"; exit 1; }
+	$(SIGNOFF) run signoff/bsu.toml -j $(THREADS)
+
+scan-shift-final: $(BUILD)/final.v
+	bash scripts/scan_shift.sh $(BUILD)/final.v
+
+# Every step runs, the failures are counted, and the last line gives the totals
+signoff: finish
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -2,7 +2,7 @@
 # bsu.toml  Sign-off configuration of the bsu block
 # ==============================================================================
 
-include = "signoff/bsu.limits.toml"
+include = ["signoff/bsu.limits.toml", "signoff/bsu_power.toml"]
 design  = "design.json"
 
 [files]
@@ -23,6 +23,16 @@ lef  = "build/bsu/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[timing.macro_pin]]
 name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "The SRAM Liberty's 0.04 ns slew limit is the edge of its characterized table, which no cell meets at the slow corner. These pins are held to the SDC's 0.5 ns."
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The feed points at both ends of every met5 pin are generated from the routed
+# database into signoff/bsu_power.toml.
+[power]
+mode     = "func"
+workload = "test=workload"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -89,3 +99,11 @@ reason = "Command bundle, held while the request is high and captured when the s
 scheme = "qualified"
 from   = ["u_cdc.bundle_refused", "u_cdc.bundle_rdata"]
 reason = "Response bundle, held while the acknowledge is high and captured when the synchronized acknowledge rises."
+
+# ------------------------------------------------------------------------------
+# Rebuilt files
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "signoff/bsu_power.toml"
+built     = "build/bsu/bsu_power.toml"
