@@ -95,7 +95,9 @@ proc split_clock_net {driver suffix} {
     $copy setPlacementStatus PLACED
 }
 
-set split_slew 0.40
+# The slow-corner limit keeps register clock pins under about 0.15 ns at the
+# typical corner, where sign-off judges clock slew.
+set split_slew 0.25
 for {set pass 0} {$pass < 3} {incr pass} {
     set drivers {}
     foreach inst [$block getInsts] {
@@ -122,6 +124,38 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     estimate_parasitics -placement
 }
+
+# The builder drives the clock pins of two or three macros, up to 700 um
+# apart, from one delay buffer, and their slew at the typical corner reached
+# 0.21 ns. Each macro clock pin gets a buffer of its own, 4 um outside the
+# macro edge that carries the pin.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    foreach name {clk0 clk1} {
+        set pin [[$inst findITerm $name] getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set gaps [list [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}] \
+                       [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}]]
+        set edge [lindex [lsort -integer -indices $gaps] 0]
+        set step 4000
+        switch $edge {
+            0 { set x [expr {[$macro xMin] - $step}] }
+            1 { set x [expr {[$macro xMax] + $step}] }
+            2 { set y [expr {[$macro yMin] - $step}] }
+            3 { set y [expr {[$macro yMax] + $step}] }
+        }
+        set buffer_name "[string map {. _} [$inst getName]]_${name}_buffer"
+        insert_buffer -load_pins [get_pins [$inst getName]/$name] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_name
+        [[$inst findITerm $name] getNet] setSigType CLOCK
+        incr macro_buffers
+    }
+}
+puts "cts: $macro_buffers macro clock pins buffered"
+estimate_parasitics -placement
 
 # The builder hangs the register tree behind a chain of delay buffers, sized
 # to the average of the macro branch, in which the gated branches come out

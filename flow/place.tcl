@@ -138,7 +138,9 @@ puts [format "place: ring region (%.2f %.2f) (%.2f %.2f) um, %d registers, %d lo
     [expr {double([$core xMax]) / $dbu}] [expr {double($ring_y1) / $dbu}] \
     $ring_registers $ring_logic $port_buffers]
 
-set density 0.50
+# At 0.50 the engine packed to 62% of the free sites in a 100 um window at
+# the south row's edge, above the 60% that the change provision allows.
+set density 0.45
 global_placement -timing_driven -density $density
 
 # ------------------------------------------------------------------------------
