@@ -58,6 +58,30 @@ interface specification, section 3.3.
 5 Hand-off views
 ================
 
-The block's hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are
-built by the flow once the block has been routed. Until then only the placed
-database exists, and no views have been written.
+``make handoff`` writes the views below into ``build/bsu/handoff/`` from the
+final routed database. The GDS is ``build/bsu/final.gds``.
+
+===================================  ==================================================
+File                                 Content
+===================================  ==================================================
+``bsu.lef``                          Abstract: outline, signal pins on met2 and met3,
+                                     supply pins on met5, every used layer blocked
+``bsu_<corner>.lib``                 Timing model for ss_100C_1v60, tt_025C_1v80 and
+                                     ff_n40C_1v95
+``bsu_<corner>.spef``                Extracted parasitics of the block
+``bsu.v``                            Final netlist, without fill and tap cells
+``bsu_func.sdc``, ``bsu_shift.sdc``  The constraints by mode, with ``bsu_common.sdc``
+===================================  ==================================================
+
+Each timing model is written in an OpenROAD session that loads only its own
+corner, because with several corners loaded the fast model takes the slow
+corner's clock-to-output and hides hold misses at the top. The models are
+timed from a copy of the functional SDC without driving cells, so that the
+clock port's driver is not counted into every arc. They keep the block's 5%
+derates and clock uncertainty, which a top that applies its own derates to
+the models would count twice.
+
+The platform's extraction rules hold one process corner, so the three SPEF
+files are equal. The SRAM has a typical view only, so its arcs are the same in
+every model and are estimates. The SDC files source ``/opt/signoff/sdc.tcl``
+for the port budgets, which count from the mean clock arrival.
