@@ -26,7 +26,7 @@ run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; exit 1; }
 .PHONY: all synth floorplan pdn place flow-ci check-floorplan check-floorplan-fails flow-ci-fails early clean-flow FORCE
 .PHONY: check-density check-density-fails
 .PHONY: cases cases-check model-check bench mutants xcheck xcheck-fails trace-compare trace-compare-fails
-.PHONY: scan-shift scan-shift-fails ci picture
+.PHONY: scan-shift scan-shift-fails ci picture picture-routed
 .DELETE_ON_ERROR:
 
 all: place
@@ -142,15 +142,22 @@ $(BUILD)/%.png: $(BUILD)/%.odb scripts/layout_boxes.tcl scripts/layout_picture.p
 
 picture: $(BUILD)/place.png
 
+# Picture of the routed block from its GDS
+$(BUILD)/route.png: $(BUILD)/final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py $< $@
+
+picture-routed: $(BUILD)/route.png
+
 # ------------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ------------------------------------------------------------------------------
 
-.PHONY: cts groute droute finish clock-report clock-report-fails
+.PHONY: cts groute droute eco finish clock-report clock-report-fails
 
 cts:    $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 droute: $(BUILD)/route.odb
+eco:    $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
 
 $(BUILD)/cts.inputs: $(SETTINGS) flow/session.tcl flow/cts.tcl $(SDC) $(BUILD)/place.odb FORCE
@@ -162,7 +169,10 @@ $(BUILD)/groute.inputs: $(SETTINGS) flow/session.tcl flow/groute.tcl $(SDC) $(BU
 $(BUILD)/route.inputs: $(SETTINGS) flow/session.tcl flow/droute.tcl $(SDC) $(BUILD)/groute.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(BUILD)/final.inputs: $(SETTINGS) flow/session.tcl flow/finish.tcl flow/gds.py $(SDC) $(VIEWS) $(BUILD)/route.odb FORCE
+$(BUILD)/eco.inputs: $(SETTINGS) flow/session.tcl flow/extract.tcl flow/eco.tcl $(SDC) $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/final.inputs: $(SETTINGS) flow/session.tcl flow/finish.tcl flow/gds.py $(SDC) $(VIEWS) $(BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
@@ -177,6 +187,13 @@ $(BUILD)/groute.odb: $(BUILD)/groute.inputs
 $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(call run,$(OPENROAD) flow/droute.tcl,droute)
 	@grep "^droute:" $(BUILD)/droute.log
+
+# The last setup and hold misses are repaired on extracted parasitics
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(call run,DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl,extract)
+	@grep "^extract:" $(BUILD)/extract.log
+	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+	@grep "^eco:" $(BUILD)/eco.log
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/final.inputs
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
@@ -301,10 +318,11 @@ scan-shift-fails: $(BUILD)/place.v
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff signoff-run power-sources scan-shift-final
+.PHONY: signoff signoff-run power-sources scan-shift-final check-density-routed
 
 # The configuration names the files of build/bsu, so sign-off runs there only.
-SIGNOFF_STEPS := signoff-run scan-shift-final xcheck clock-report check-floorplan trace-compare
+SIGNOFF_STEPS := signoff-run scan-shift-final xcheck clock-report check-floorplan check-density-routed \
+                 trace-compare handoff
 
 power-sources: $(BUILD)/bsu_power.toml
 
@@ -315,6 +333,10 @@ $(BUILD)/bsu_power.toml: $(BUILD)/final.odb scripts/power_sources.tcl
 signoff-run: $(BUILD)/final.gds $(BUILD)/bsu_power.toml
 	@[ "$(BUILD)" = build/bsu ] || { echo "signoff: BUILD must be build/bsu"; exit 1; }
 	$(SIGNOFF) run signoff/bsu.toml -j $(THREADS)
+
+# The repaired database has every cell and no fill yet
+check-density-routed: $(BUILD)/eco.odb
+	PLACED=$(BUILD)/eco.odb $(OPENROAD) scripts/check_density.tcl
 
 scan-shift-final: $(BUILD)/final.v
 	bash scripts/scan_shift.sh $(BUILD)/final.v

@@ -11,10 +11,12 @@ open_stage $build/groute.odb
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-# The routing layers come from the session's set_routing_layers.
+# The routing layers come from the session's set_routing_layers. The pass
+# limit bounds the run time, and markers left after it are counted.
 set route_options [list \
     -output_drc           $build/droute_drc.rpt \
-    -drc_report_iter_step 10 \
+    -drc_report_iter_step 5 \
+    -droute_end_iter      10 \
     -verbose              1]
 detailed_route {*}$route_options
 

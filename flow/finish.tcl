@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/session.tcl
 set ::clock_tree_built 1
-open_stage $build/route.odb
+open_stage $build/eco.odb
 
 # ------------------------------------------------------------------------------
 # Filler cells

@@ -14,13 +14,14 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Global routing
 # ------------------------------------------------------------------------------
 
-# Light derating: the block fills about a quarter of the tracks, and heavier
-# values (0.45 and 0.35 on met1 and met2) left thousands of overflows in the
-# channels between the macro rows.
-set_global_routing_layer_adjustment met1 0.10
-set_global_routing_layer_adjustment met2 0.10
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+# Met1 and met2 are derated for the cells' pins and the met1 rails. With
+# 0.10 on both, the detailed router's first pass left 174,000 markers, most of
+# them met1 shorts; with 0.30 and 0.25 global routing kept 1,474 overflows in
+# the middle of the central channel.
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
 
 set congestion_report $build/groute_congestion.rpt
 global_route -congestion_report_file $congestion_report -congestion_iterations 50 -verbose
@@ -30,6 +31,17 @@ puts [format "groute: after routing, setup wns %.3f ns, tns %.3f ns, hold wns %.
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
 # ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# Diodes go in ahead of timing repair, since their load moved the worst setup
+# slack from +0.001 ns to -0.385 ns when they came after it. The margin leaves
+# room for the detailed router's longer wires.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+connect_supplies
+
+# ------------------------------------------------------------------------------
 # Incremental repair
 # ------------------------------------------------------------------------------
 
@@ -37,25 +49,23 @@ puts [format "groute: after routing, setup wns %.3f ns, tns %.3f ns, hold wns %.
 # and only the nets that legalization then moves are routed again.
 # repair_design is left out: on routed parasitics it had not finished its
 # first pass over 56,000 nets after ten minutes.
+estimate_parasitics -global_routing
+puts [format "groute: after antenna repair, setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 set hold_margin 0.05
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
     repair_timing -setup -repair_tns 100 -verbose
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 }
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion_repair.rpt
-estimate_parasitics -global_routing
-
-# ------------------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------------------
-
-# The margin leaves room for the detailed router's longer wires.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
-check_antennas -report_file $build/groute_antennas.rpt
 connect_supplies
+
+# Nets that repair touched are checked again. The detailed routing stage
+# repairs what is left.
+check_antennas -report_file $build/groute_antennas.rpt
 
 estimate_parasitics -global_routing
 write_db $build/groute.odb

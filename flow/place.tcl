@@ -138,9 +138,12 @@ puts [format "place: ring region (%.2f %.2f) (%.2f %.2f) um, %d registers, %d lo
     [expr {double([$core xMax]) / $dbu}] [expr {double($ring_y1) / $dbu}] \
     $ring_registers $ring_logic $port_buffers]
 
-# At 0.50 the engine packed to 62% of the free sites in a 100 um window at
-# the south row's edge, above the 60% that the change provision allows.
-set density 0.45
+# The logic fills about a ninth of the sites outside the macros. At 0.50 the
+# engine packed to 62% of the free sites in a 100 um window at the south
+# row's edge, above the 60% of the change provision, and at 0.45 the list
+# banks and the engine asked the global router for up to twice the vertical
+# tracks of the middle of the central channel.
+set density 0.30
 global_placement -timing_driven -density $density
 
 # ------------------------------------------------------------------------------

@@ -155,3 +155,56 @@ from +0.001 ns after timing repair to -0.385 ns (TNS -3.5 ns) and hold to
 The placement of R5 also put the engine's registers at 61.7% of the free sites
 in a 100 um window at the south row's edge, against the 60% of the change
 provision, so the placement density target was lowered from 0.50 to 0.45.
+
+7 Detailed routing trial and heavier derating (R6)
+==================================================
+
+A detailed routing trial ran on the R5 global route (placement density 0.50,
+layer adjustments of 0.10, 0.10, 0.05 and 0.05 on met1 to met4). Its first
+pass took 25 minutes on six threads and ended with these markers.
+
+==============  ======  ======  ======  ======
+Marker          met1    met2    met3    met4
+==============  ======  ======  ======  ======
+Short           98,757  30,102  7,603   2,146
+Metal spacing   12,292  8,253   3,034   94
+==============  ======  ======  ======  ======
+
+In all 174,156 markers were left, and the second pass still had 165,731 at
+60% of the block, so the trial was stopped. The global router had been told
+that 90% of met1 and met2 was free, which the cells' pins and the met1 rails
+do not leave.
+
+The adjustments were raised to 0.45 and 0.35 on met1 and met2 and 0.10 above,
+on the same clock tree database of the 0.45-density placement. The first pass
+of global routing then had 78,158 overflows (met2 62,883, met4 13,196), nearly
+all vertical and in the middle of the central channel (x 800 to 1,600 um,
+y 600 to 1,200 um), where the list banks and the engine stand, with demand up
+to 2.3 times the capacity of a routing cell. After 24 of its 50 repair
+iterations and 35 minutes it had not finished, and it was stopped.
+
+The logic fills about a ninth of the sites outside the macros, and the placer
+had packed it to its target of 0.45 around the engine, so the placement
+density target was lowered to 0.30 (R7).
+
+8 Spread placement (R7)
+=======================
+
+At a density target of 0.30 the placement missed setup by 0.949 ns (TNS
+-4.0 ns), which the tree stage repaired to +0.065 ns with +0.091 ns hold. The
+engine's worst 100 um window holds 40.6% of its free sites. Global routing of
+that tree with each pair of met1 and met2 adjustments gave the figures below.
+
+===================  ================  ========================  ==========
+met1 / met2          Overflow          Where                     Time
+===================  ================  ========================  ==========
+0.30 / 0.25          1,474 after 50    y 876 to 938 um, x 1,000  40 min
+                     repair passes     to 2,000 um, vertical
+0.20 / 0.15          0 after 26        (none)                    22 min
+                     repair passes
+===================  ================  ========================  ==========
+
+The same 0.30 / 0.25 pair on the 0.45-density placement ended with 12,401
+overflows. The 0.20 / 0.15 route is the one carried on, with 0.10 on met3 and
+met4. Its repair passes took long detours: setup fell to -8.853 ns (TNS
+-1,333 ns) and hold to -1.279 ns before antenna and timing repair.

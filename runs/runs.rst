@@ -11,7 +11,7 @@ Spoonsel-BSU runs
 ===========
 
 Every run that decided something is listed below, with the stage it reached.
-R1 ran on the P2 placement, R2 on P3 and R3 on P4.
+R1 ran on the P2 placement, R2 on P3 and R3 on P4. R4 to R7 are recorded with R1.
 Setup figures are at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty, hold
 figures at ff_n40C_1v95. Placement figures use ideal clocks and estimated
 wires. Area is the standard-cell area without taps.
@@ -29,6 +29,10 @@ R2     ee79e7a    clock tree       +0.382    0.000     +0.099    n/a       n/a  
 P4     359dab2    placement        +0.752    0.000     +0.165    n/a       n/a    n/a         register names kept
 R3     9dae56a    clock tree       +0.074    0.000     +0.092    n/a       n/a    n/a         tree on P4
 R3     9dae56a    global route     n/a       n/a       n/a       4,262     n/a    n/a         read data over macros
+R4     74d3351    global route     n/a       n/a       n/a       427       n/a    n/a         halo model east
+R5     74d3351    global route     -0.385    -3.508    -0.157    0         n/a    n/a         edges 0.4 um above cells
+R6     74d3351    detailed route   n/a       n/a       n/a       n/a       174k   n/a         derate met1, met2
+R7     this       global route     -8.853    -1333     -1.279    0         n/a    n/a         density 0.30, 0.20/0.15
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.

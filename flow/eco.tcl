@@ -1,0 +1,117 @@
+# ==============================================================================
+# eco.tcl  Timing repair on the routed block
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/session.tcl
+set ::clock_tree_built 1
+open_stage $build/route.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc report_extracted {label} {
+    puts [format "eco: %s, setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" $label \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+# Extraction drops the detailed router's patches from the database, so the
+# routed database is extracted in a session of its own (flow/extract.tcl).
+foreach corner $corners {
+    read_spef -corner $corner $build/route.spef
+}
+report_extracted "routed"
+
+# Sign-off extracts with its own rules, a few tens of picoseconds apart
+set setup_margin 0.05
+set hold_margin  0.05
+if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin} {
+    puts "eco: nothing to repair"
+    write_db $build/eco.odb
+    exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Cells as they stand before repair
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+
+# Only new and resized cells may move while they are legalized
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+puts "eco: [llength $changed] cells added or resized"
+
+# Wires of every net on a changed cell are routed again
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set nets [$net getName] $net
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $nets] nets routed again"
+global_route -end_incremental
+connect_supplies
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas -report_file $build/eco_antennas.rpt] > 0 && $rounds < 2} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    incr rounds
+}
+connect_supplies
+write_db $build/eco.odb
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/eco.spef
+}
+report_extracted "after repair"
