@@ -465,9 +465,23 @@ asserted.
 
 The outline is a 3:2 rectangle at 46% starting utilization, counted as the
 standard-cell area of the synthesized netlist plus the macro area, over the
-core area. The seven macros take 7 x 683.1 x 416.54 um, or 1.992 mm2. With
-0.35 to 0.5 mm2 of cells the core is 5.1 to 5.4 mm2, about 2,770 x 1,845 um to
-2,850 x 1,900 um. The outline is fixed at RTL freeze from the measured area.
+core area. The core lies about 10 um inside the die on each side.
+
+The outline was fixed at RTL freeze from the areas below, measured on the
+synthesized netlist of the frozen RTL (43,230 cells). The RTL files are
+unchanged since commit 28a29c0, and the commit that records this table is
+tagged ``rtl-freeze``. A later RTL change needs a reason
+from a report, a review finding or a failing test.
+
+=================================  ======================
+Quantity                           Value
+=================================  ======================
+Standard-cell area                 292,637 um2
+Macro area, 7 x 683.1 x 416.54 um  1,991,769 um2
+Core                               2,733.78 x 1,814.24 um
+Die                                2,754.32 x 1,836.21 um
+Starting utilization               46.06%
+=================================  ======================
 
 12.2 Macro placement
 --------------------
