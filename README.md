@@ -10,39 +10,61 @@ with a flag word for every return. It is one flat sky130hd block with seven
 
 ![Placed block](runs/place.png)
 
-The picture is the placed block of run P4 (commit 359dab2). The macros are
+The picture is the placed block of run R7 (commit e30d332). The macros are
 dark, the cells grey, and the registers are coloured by unit: list bank 0
-(blue) and bank 1 (teal) in the middle, the halo engine (red) between them and
-the halo model, ingest (orange) and the core registers (pink) at the west,
-the drain (green) at the east, and the ring node (purple) in its region at
-the east end of the south row.
+(blue) and bank 1 (teal) in the middle, the halo engine (red) between them,
+ingest (orange) at the west, the core registers (pink) above the south row,
+the drain (green) beside the halo model at the east end, and the ring node
+(purple) in its region at the east end of the south row.
 
 ## Targets and results
 
 The targets are the specification's. Every figure names its run (records in
-`runs/`) and the commit it came from. The block is **not signed off**: the
-flow has reached global routing, which stops on overflow where the captured
-port-1 read data crosses the tile macros (runs R1 and R3), so no routed
-layout, GDS or whole `signoff` run exists yet.
+`runs/`) and the commit it came from. The block is **not signed off**. The
+flow reaches global routing with no overflow (R7), but no detailed route has
+finished yet: the one trial (R6) left 174,000 markers after its first pass
+and was stopped, and the routing settings were changed after it. So no GDS,
+DRC, LVS, IR drop or whole `signoff` run exists yet, and `signoff/pending` has
+not been written.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | +0.752 ns placed, ideal clocks | P4, 359dab2 |
-| Hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.165 ns placed, ideal clocks | P4, 359dab2 |
-| Density near engine and ring node (change provision) | <= 60% in 100 um windows | 59.6%, 27.3% | P4, 359dab2 |
+| Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | +0.065 ns after the clock tree, placement parasitics | R7, e30d332 |
+| Hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.091 ns after the clock tree, placement parasitics | R7, e30d332 |
+| Setup and hold after global routing | slack >= 0 | -8.853 ns and -1.279 ns before repair; repair not finished | R7, e30d332 |
+| Clock-pin slew at tt_025C_1v80 | <= 0.15 ns | 0.152 ns worst (one pin), placement parasitics | R7, e30d332 |
+| Density near engine and ring node (change provision) | <= 60% in 100 um windows | 40.6%, 21.1% | R7, e30d332 |
 | Shift mode, 50 ns | slack >= 0 | setup +4.5 ns, hold +0.149 ns placed | P2, fe3aa63 |
 | Throughput `bench_tile_cycles` | <= 13,000 | 3,526 | B1, 28a29c0 |
 | Cells at first synthesis | about 36,000 | 38,959 at `LIST_DEPTH` 64 | S1, 41dbf20 |
-| Cells, current synthesis | about 36,000 | 43,230 at `LIST_DEPTH` 64 | P4, 359dab2 |
-| Outline | 3:2 at 46% starting utilization | 2754.32 x 1836.21 um, 46.06% (not frozen yet) | P4, 359dab2 |
+| Cells at RTL freeze | about 36,000 | 43,230 at `LIST_DEPTH` 64 | P4, 359dab2 |
+| Outline | 3:2 at 46% starting utilization | 2754.32 x 1836.21 um, 46.06%, frozen | R7, e30d332 |
 | Testbench on RTL | BENCH PASS in every run | 12 of 12 runs | B1, c355d3e |
+| Gate-level runs on the synthesized netlist | every run passes | 12 of 12, each from four start states | `signoff --only gatesim`, e30d332 |
+| Coverage | 90% lines and branches | 99.65% lines, 98.65% branches, no exclusion | `signoff --only coverage`, RTL of 28a29c0 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | B1, c355d3e |
 | Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact | P4, 359dab2 |
-| Clock tree, setup and hold after repair, placement parasitics | slack >= 0 | +0.074 ns, +0.092 ns | R3, 9dae56a |
-| Global route overflow | 0 | 4,262 on P4 (419 on P2) | R3, 9dae56a |
-| Detailed routing, DRC, LVS, antennas | clean | not run yet | |
+| Global route overflow | 0 | 0 | R7, e30d332 |
+| Detailed routing, DRC, LVS, antennas | clean | not finished (trial R6: 174,156 markers after the first pass) | R6, 74d3351 |
 | Static IR drop | 3% per rail | not run yet | |
 | ECO revision | all of the above | not started | |
+
+Open items, beside the unfinished rows above:
+
+- The detailed routing stage, the extraction and ECO stage (`make eco`), the
+  GDS stream on a routed block, `make handoff` on a routed block and
+  `make signoff` have not run to their end yet. The GDS stream was tried only
+  on a placed DEF, and the hand-off views only with placement parasitics.
+- Global routing at 0.20 and 0.15 derating on met1 and met2 reaches no
+  overflow only through long detours, which cost 8.9 ns of setup before
+  repair (R7).
+- One register clock pin (`u_drain.skid_data[0][36]`) has 0.152 ns of slew at
+  the typical corner with placement parasitics, over the 0.15 ns limit.
+- `signoff/bsu_power.toml`, the supply feed points, was generated from the
+  power grid database; the sign-off run compares it with a copy generated
+  from the final database.
+- The locked `cells = 72000` is twice the 36,000 cells of the requirements.
+  Nothing fails on it.
 
 ## Using it
 
@@ -70,6 +92,10 @@ failed steps. The block is flat, so sign-off timing is already flat timing.
 | `make flow-ci` | Flow through placement, constraint and floorplan checks |
 | `make check-density` | Placement density near the engine and the ring node |
 | `make picture` | Layout picture of the placed block |
+| `make eco` | Extraction and last timing repair on the routed block |
+| `make picture-routed` | Picture of the routed block from its GDS |
+| `make handoff` | LEF, Liberty per corner, SPEF, netlist and SDC for integration |
+| `make signoff` | Whole flow to GDS, `signoff run signoff/bsu.toml` and the own checks |
 | `make scan-shift` | Shift simulation of every scan chain |
 | `make early` | `signoff run --early` on the placed database |
 
