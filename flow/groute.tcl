@@ -31,17 +31,6 @@ puts [format "groute: after routing, setup wns %.3f ns, tns %.3f ns, hold wns %.
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
 # ------------------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------------------
-
-# Diodes go in ahead of timing repair, since their load moved the worst setup
-# slack from +0.001 ns to -0.385 ns when they came after it. The margin leaves
-# room for the detailed router's longer wires.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement -verbose
-connect_supplies
-
-# ------------------------------------------------------------------------------
 # Incremental repair
 # ------------------------------------------------------------------------------
 
@@ -49,9 +38,6 @@ connect_supplies
 # and only the nets that legalization then moves are routed again.
 # repair_design is left out: on routed parasitics it had not finished its
 # first pass over 56,000 nets after ten minutes.
-estimate_parasitics -global_routing
-puts [format "groute: after antenna repair, setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 set hold_margin 0.05
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
     repair_timing -setup -repair_tns 100 -verbose
@@ -63,8 +49,20 @@ global_route -end_incremental -congestion_report_file $build/groute_congestion_r
 check_placement -verbose
 connect_supplies
 
-# Nets that repair touched are checked again. The detailed routing stage
-# repairs what is left.
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# Diodes go in after timing repair: repair_timing stops on EST-0104
+# (inconsistent parasitics state) once repair_antennas has run in the session.
+# Their load, which cost 0.39 ns of setup in R5, is repaired in the ECO stage
+# on extracted parasitics. The margin leaves room for the detailed router's
+# longer wires.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+connect_supplies
+
+# The detailed routing stage repairs what is left
 check_antennas -report_file $build/groute_antennas.rpt
 
 estimate_parasitics -global_routing

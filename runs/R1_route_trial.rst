@@ -208,3 +208,11 @@ The same 0.30 / 0.25 pair on the 0.45-density placement ended with 12,401
 overflows. The 0.20 / 0.15 route is the one carried on, with 0.10 on met3 and
 met4. Its repair passes took long detours: setup fell to -8.853 ns (TNS
 -1,333 ns) and hold to -1.279 ns before antenna and timing repair.
+
+Carried on with antenna repair ahead of timing repair, the stage twice stopped
+in ``repair_timing`` with ``[ERROR EST-0104] inconsistent parasitics state``,
+once with the diodes' supplies connected in between and once without. After
+the five antenna rounds (17,300 nets routed again, 14,300 diodes) setup stood
+at -5.910 ns (TNS -183 ns) and hold at -1.580 ns. Timing repair now comes
+first again and the antenna repair last, and the diodes' load is left to the
+ECO stage, which times the routed block on extracted parasitics.
