@@ -32,7 +32,7 @@ R3     9dae56a    global route     n/a       n/a       n/a       4,262     n/a  
 R4     74d3351    global route     n/a       n/a       n/a       427       n/a    n/a         halo model east
 R5     74d3351    global route     -0.385    -3.508    -0.157    0         n/a    n/a         edges 0.4 um above cells
 R6     74d3351    detailed route   n/a       n/a       n/a       n/a       174k   n/a         derate met1, met2
-R7     this       global route     -8.853    -1333     -1.279    0         n/a    n/a         density 0.30, 0.20/0.15
+R7     e30d332    global route     -8.853    -1333     -1.279    0         n/a    n/a         density 0.30, 0.20/0.15
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
