@@ -216,3 +216,26 @@ the five antenna rounds (17,300 nets routed again, 14,300 diodes) setup stood
 at -5.910 ns (TNS -183 ns) and hold at -1.580 ns. Timing repair now comes
 first again and the antenna repair last, and the diodes' load is left to the
 ECO stage, which times the routed block on extracted parasitics.
+
+9 Global route with timing repair first (R8)
+============================================
+
+With timing repair ahead of antenna repair (commit 2f2b0da) the stage ran to
+its end on the R7 tree: no overflow, setup repaired from -8.853 ns to
+-4.521 ns (TNS -59.1 ns, ``RSZ-0062`` unable to repair all setup violations),
+hold from -1.279 ns to -1.040 ns, 193 diodes, and one net still over the
+antenna rule. The worst path shows the two causes.
+
+* One net, driven by an ``o2111ai_4`` in the engine's address logic, carries
+  0.471 pF, with a 4.2 ns slew and 3.2 ns of delay. The global router's
+  repair passes take such nets far round the congested middle, and the stage
+  runs no ``repair_design`` on routed parasitics to buffer them again.
+* The clock trunk's relay buffer drives 0.635 pF on its routed wire, so the
+  launching register of list bank 1 is clocked 1.8 ns after the engine's
+  capturing register. The tree was balanced on placement estimates.
+
+Detailed routing was not started on this result, because its timing is far
+from met. The next trial is to route the clock trunk and the long nets before
+the congestion passes move them (non-default rules or a clock routed first),
+to run ``repair_design`` after global routing, and to spread the list banks
+so that the derating of met1 and met2 no longer needs detours.
