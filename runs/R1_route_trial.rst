@@ -234,6 +234,10 @@ antenna rule. The worst path shows the two causes.
   launching register of list bank 1 is clocked 1.8 ns after the engine's
   capturing register. The tree was balanced on placement estimates.
 
+A trial with ``global_route -critical_nets_percentage 10`` on the same tree
+gave the same route, down to the -8.853 ns before repair, so that option does
+not keep critical nets off the detours here.
+
 Detailed routing was not started on this result, because its timing is far
 from met. The next trial is to route the clock trunk and the long nets before
 the congestion passes move them (non-default rules or a clock routed first),
