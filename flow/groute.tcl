@@ -35,9 +35,13 @@ puts [format "groute: after routing, setup wns %.3f ns, tns %.3f ns, hold wns %.
 # ------------------------------------------------------------------------------
 
 # Routed wires turn some slacks bad. Repair runs on the routed parasitics,
-# and only the nets that legalization then moves are routed again.
-# repair_design is left out: on routed parasitics it had not finished its
-# first pass over 56,000 nets after ten minutes.
+# and only the nets that legalization then moves are routed again. The
+# congestion passes take some nets far round the middle of the block, so
+# repair_design buffers them again before timing repair (five minutes here).
+repair_design -slew_margin 10
+estimate_parasitics -global_routing
+puts [format "groute: after repair_design, setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 set hold_margin 0.05
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
     repair_timing -setup -repair_tns 100 -verbose

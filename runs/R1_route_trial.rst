@@ -243,3 +243,27 @@ from met. The next trial is to route the clock trunk and the long nets before
 the congestion passes move them (non-default rules or a clock routed first),
 to run ``repair_design`` after global routing, and to spread the list banks
 so that the derating of met1 and met2 no longer needs detours.
+
+10 Global route with repair_design (R9)
+=======================================
+
+``repair_design`` was added after global routing, ahead of timing repair, on
+the same R7 tree. It took about five minutes, inserted 2,113 buffers, resized
+2,344 cells (+2.2% area) and moved setup from -8.853 ns to -3.837 ns. Timing
+repair then reached the figures below.
+
+===================================  ==============  ==============
+Figure                               R8              R9
+===================================  ==============  ==============
+Setup WNS after repair, ss           -4.521 ns       -0.931 ns
+Setup TNS after repair               -59.1 ns        -1.8 ns
+Hold WNS after repair, ff            -1.040 ns       -0.365 ns
+Worst setup endpoint                 engine address  ingest clock
+                                     register        gate enable
+===================================  ==============  ==============
+
+The remaining hold misses are on scan inputs of list bank 1, whose clock
+arrives late through the routed trunk, so the clock trunk is the next item.
+The R9 figures are those of the trial's log up to timing repair; its antenna
+repair found 3,107 violations in its first round and had not finished when
+this record was written, so the stage's end figures are not recorded.

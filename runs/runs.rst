@@ -11,7 +11,7 @@ Spoonsel-BSU runs
 ===========
 
 Every run that decided something is listed below, with the stage it reached.
-R1 ran on the P2 placement, R2 on P3 and R3 on P4. R4 to R8 are recorded with R1.
+R1 ran on the P2 placement, R2 on P3 and R3 on P4. R4 to R9 are recorded with R1.
 Setup figures are at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty, hold
 figures at ff_n40C_1v95. Placement figures use ideal clocks and estimated
 wires. Area is the standard-cell area without taps.
@@ -34,6 +34,7 @@ R5     74d3351    global route     -0.385    -3.508    -0.157    0         n/a  
 R6     74d3351    detailed route   n/a       n/a       n/a       n/a       174k   n/a         derate met1, met2
 R7     e30d332    global route     -8.853    -1333     -1.279    0         n/a    n/a         density 0.30, 0.20/0.15
 R8     2f2b0da    global route     -4.521    -59.15    -1.040    0         n/a    n/a         detours, clock trunk
+R9     this       global route     -0.931    -1.8      -0.365    0         n/a    n/a         repair_design added
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
