@@ -34,7 +34,7 @@ R5     74d3351    global route     -0.385    -3.508    -0.157    0         n/a  
 R6     74d3351    detailed route   n/a       n/a       n/a       n/a       174k   n/a         derate met1, met2
 R7     e30d332    global route     -8.853    -1333     -1.279    0         n/a    n/a         density 0.30, 0.20/0.15
 R8     2f2b0da    global route     -4.521    -59.15    -1.040    0         n/a    n/a         detours, clock trunk
-R9     this       global route     -0.931    -1.8      -0.365    0         n/a    n/a         repair_design added
+R9     7e04327    global route     -0.931    -1.8      -0.365    0         n/a    n/a         repair_design added
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
