@@ -21,8 +21,9 @@ the drain (green) beside the halo model at the east end, and the ring node
 
 The targets are the specification's. Every figure names its run (records in
 `runs/`) and the commit it came from. The block is **not signed off**. The
-flow reaches global routing with no overflow (R7, R8), but setup misses by
-4.5 ns there, and no detailed route has finished: the one trial (R6) left
+flow reaches global routing with no overflow (R7 to R9), but setup still
+misses by 0.93 ns and hold by 0.37 ns there (R9), and no detailed route has
+finished: the one trial (R6) left
 174,000 markers after its first pass and was stopped, and the routing
 settings were changed after it. So no GDS, DRC, LVS, IR drop or whole
 `signoff` run exists yet, and `signoff/pending` has not been written.
@@ -31,7 +32,7 @@ settings were changed after it. So no GDS, DRC, LVS, IR drop or whole
 |---|---|---|---|
 | Setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | +0.065 ns after the clock tree, placement parasitics | R7, e30d332 |
 | Hold at ff_n40C_1v95, 0.05 ns uncertainty | slack >= 0 | +0.091 ns after the clock tree, placement parasitics | R7, e30d332 |
-| Setup and hold after global routing and repair | slack >= 0 | -4.521 ns and -1.040 ns (-8.853 ns and -1.279 ns before repair) | R8, 2f2b0da |
+| Setup and hold after global routing and repair | slack >= 0 | -0.931 ns (TNS -1.8 ns) and -0.365 ns, with `repair_design` (-4.521 ns and -1.040 ns without it, R8) | R9, 7e04327 |
 | Clock-pin slew at tt_025C_1v80 | <= 0.15 ns | 0.152 ns worst (one pin), placement parasitics | R7, e30d332 |
 | Density near engine and ring node (change provision) | <= 60% in 100 um windows | 40.6%, 21.1% | R7, e30d332 |
 | Shift mode, 50 ns | slack >= 0 | setup +4.5 ns, hold +0.149 ns placed | P2, fe3aa63 |
@@ -57,8 +58,10 @@ Open items, beside the unfinished rows above:
   on a placed DEF, and the hand-off views only with placement parasitics.
 - Global routing at 0.20 and 0.15 derating on met1 and met2 reaches no
   overflow only through long detours, which cost 8.9 ns of setup before
-  repair (R7). After repair one detoured net still carries 0.471 pF, and the
-  routed clock trunk clocks list bank 1 1.8 ns after the engine (R8).
+  repair (R7). The routed clock trunk clocks list bank 1 1.8 ns after the
+  engine (R8), which leaves the hold misses of R9.
+- The global route stage with `repair_design` (R9) was run up to timing
+  repair; its antenna rounds had not finished when it was recorded.
 - Timing repair stops on `EST-0104` when antenna repair has run earlier in
   the same session, so the diodes' load is left to the ECO stage.
 - One register clock pin (`u_drain.skid_data[0][36]`) has 0.152 ns of slew at
