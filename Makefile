@@ -332,7 +332,7 @@ $(BUILD)/bsu_power.toml: $(BUILD)/final.odb scripts/power_sources.tcl
 
 signoff-run: $(BUILD)/final.gds $(BUILD)/bsu_power.toml
 	@[ "$(BUILD)" = build/bsu ] || { echo "signoff: BUILD must be build/bsu"; exit 1; }
-	$(SIGNOFF) run signoff/bsu.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/bsu.toml -j $(THREADS) --record
 
 # The repaired database has every cell and no fill yet
 check-density-routed: $(BUILD)/eco.odb

@@ -31,7 +31,8 @@ Signal          Frequency    Notes
 ==============  ===========  ===================================================
 
 In scan shift both clocks come from one 50 ns tester source in phase, and
-``test_mode`` is held high. ``test_mode`` must be tied low in the application.
+``test_mode`` is held high. A capture cycle pulses ``clk`` or ``ring_clk``,
+never both: the crossing between them is not timed for hold in test either. ``test_mode`` must be tied low in the application.
 
 3 Links
 =======

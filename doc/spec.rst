@@ -434,8 +434,12 @@ shift     clk 50 ns,              ``test_mode`` = 1; ``scan_en`` stays a
 ========  ======================  ===========================================
 
 In ``shift`` the tester drives ``clk`` and ``ring_clk`` from one 50 ns
-source in phase, so the two clocks are timed together there and the
-crossing bounds of ``func`` do not apply. In ``test_mode`` the reset
+source in phase. No chain crosses clocks, and in a capture cycle the tester
+pulses one clock only, so no data launches and captures between the two
+clocks in one pulse: the crossing keeps the bounds of ``func`` (data bounded
+against its request, no hold check between the clocks). The clock trees of
+the two clocks differ by about 5 ns of insertion (sign-off run F1), so a
+capture that pulsed both clocks together would break hold on the crossing. In ``test_mode`` the reset
 synchronizers are bypassed so that the tester drives the resets, and every
 macro is deselected.
 

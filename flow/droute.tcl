@@ -1,5 +1,5 @@
 # ==============================================================================
-# droute.tcl  Detailed routing with antenna repair
+# droute.tcl  Detailed routing
 # ==============================================================================
 
 source flow/settings.tcl
@@ -24,13 +24,12 @@ detailed_route {*}$route_options
 # Antennas
 # ------------------------------------------------------------------------------
 
-# Each round of diodes costs another routing pass, so at most two.
+# Diodes come from the global-route stage only. In run R11 each round of
+# repair after the detailed route cost about 50 minutes of routing and raised
+# the markers from 1,052 to 2,362, so no round runs here and the nets over
+# the rule are reported and counted.
 set rounds 0
-while {[check_antennas -report_file $build/droute_antennas.rpt] > 0 && $rounds < 2} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
-    detailed_route {*}$route_options
-    incr rounds
-}
+check_antennas -report_file $build/droute_antennas.rpt
 connect_supplies
 
 # ------------------------------------------------------------------------------

@@ -141,3 +141,25 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     lappend lengths [llength $members]
 }
 puts "scan: chains of $lengths registers"
+
+# ------------------------------------------------------------------------------
+# Scan input buffers
+# ------------------------------------------------------------------------------
+
+# buffer_ports ran while the scan inputs had no loads, so each one gets its
+# port buffer here, beside its pin, as every other input has one.
+set core [$block getCoreArea]
+set inset [expr {5 * [$block getDbUnitsPerMicron]}]
+set scan_buffers 0
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    lassign [port_net "scan_in\[$chain\]"] in_port in_net
+    set box [$in_port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -net [$in_net getName] -buffer_cell $driver_cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name scan_in${chain}_port_buffer
+    incr scan_buffers
+}
+puts "scan: $scan_buffers scan input buffers"
