@@ -266,7 +266,10 @@ foreach clock {clk ring_clk} {
 }
 
 estimate_parasitics -placement
-detailed_placement
+# The tree builder may put a buffer of clk inside the ring region, which is
+# exclusive; the legalizer then moves it out by up to half the region's width
+# (240 um), beyond its default of 500 sites (230 um).
+detailed_placement -max_displacement {1000 1000}
 
 # ------------------------------------------------------------------------------
 # Propagated constraints
@@ -299,7 +302,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
 # Legalization
 # ------------------------------------------------------------------------------
 
-detailed_placement
+detailed_placement -max_displacement {1000 1000}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -48,7 +48,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 }
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1000 1000}
 global_route -end_incremental -congestion_report_file $build/groute_congestion_repair.rpt
 check_placement -verbose
 connect_supplies

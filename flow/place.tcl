@@ -144,7 +144,57 @@ puts [format "place: ring region (%.2f %.2f) (%.2f %.2f) um, %d registers, %d lo
 # banks and the engine asked the global router for up to twice the vertical
 # tracks of the middle of the central channel.
 set density 0.30
+# Edge strips: between each macro row and the die edge. Logic placed there
+# has its fanout in the central channel and crosses a macro to reach it, so
+# during global placement the rows there end a channel's width east of the
+# macro rows. The rows are restored afterwards, so that repair buffers and
+# the clock tree may still use the strips.
+set macro_top 0
+set row_east  0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set macro_top [expr {max($macro_top, [$box yMax])}]
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] == $macro_top || [$box yMin] == $south_y} {
+        set row_east [expr {max($row_east, [$box xMax])}]
+    }
+}
+set strip_x0 [expr {$row_east + round(60.0 * $dbu)}]
+set strip_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $macro_top && [$box yMax] > $south_y} continue
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lappend strip_rows [list [$row getName] $site [$box xMin] [$box yMin] [$row getOrient] [$row getSiteCount] $step]
+    set x0 [expr {[$box xMin] + int(ceil(double($strip_x0 - [$box xMin]) / $step)) * $step}]
+    set sites [expr {([$box xMax] - $x0) / $step}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y0 [$box yMin]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $x0 $y0 $orient HORIZONTAL $sites $step
+    }
+}
+puts "place: [llength $strip_rows] edge strip rows cut back to x [expr {$strip_x0 / double($dbu)}] um"
+
 global_placement -timing_driven -density $density
+
+foreach row [$block getRows] {
+    if {[lsearch -exact -index 0 $strip_rows [$row getName]] >= 0} {
+        odb::dbRow_destroy $row
+    }
+}
+foreach spec $strip_rows {
+    lassign $spec name site x0 y0 orient sites step
+    odb::dbRow_create $block $name $site $x0 $y0 $orient HORIZONTAL $sites $step
+}
+puts "place: [llength $strip_rows] edge strip rows restored"
 
 # ------------------------------------------------------------------------------
 # Scan chains
