@@ -494,7 +494,10 @@ The six tile macros stand in two rows, slot 0 along the north edge (R0) and
 slot 1 along the south edge (MX), with buffer 0 at the west, buffer 1 in the
 middle and buffer 2 at the east. Port 0 (bottom edge and lower left edge) of
 every tile macro then faces the central channel, and port-1 read data (top
-edge) faces outward, with a strip of at least 40 um to the die edge. Channels
+edge) faces outward, with a strip of at least 40 um to the die edge. The
+placer keeps logic out of these strips, since logic there has its fanout in
+the central channel across a macro; repair buffers and the clock tree may use
+them (trial T1 in the run records). Channels
 between macros of a row are at least 60 um wide for the side pins. The central
 channel holds ingest at the west end, the list banks and the engine in the
 middle and the drain unit at the east end. The south row leaves about 600 um

@@ -398,3 +398,39 @@ After the eight routing passes the stage extracted the block again: setup
 nets over the antenna rule left (from 2,362 markers and 20 nets). Setup lost
 0.83 ns between the repair's estimate and the extracted result, because the
 nets that were routed again did not take the paths that the repair assumed.
+
+15 Edge strips kept free during placement (trial T1)
+====================================================
+
+The trial of section 13 cut the strip rows for good, and the buffers that
+repair and the tree builder put there could not be legalized. In trial T1
+(on the netlist and floorplan of commit 0035213, 6 threads, its own build
+folder) the rows in the strips end a channel's width east of the macro rows
+during global placement only, and are restored afterwards. Two other ways
+failed first: soft blockages over the strips made the placement of the ring
+group diverge (``GPL-0305``), with the south strip's blockage reaching into
+the ring region and also without it. With the rows restored, the tree
+builder put a buffer of ``clk`` inside the exclusive ring region
+(``clkload80``, legalized at x 2196 um, the region's west edge at 2200 um),
+which the legalizer's default reach of 500 sites could not move out
+(``DPL-0036``); legalization after the tree and after repair now may move a
+cell 1000 um.
+
+Figures, against the same stages of the clean build of commit 0035213 (run
+F2), in ns:
+
+====================================  ===============  ===============
+Step                                  0035213          T1
+====================================  ===============  ===============
+Placement, setup (TNS)                -0.949 (-4.0)    -0.479 (-1.4)
+Tree, setup / hold                    -0.026 / +0.087  +0.030 / +0.094
+Global route, wire length             7.40 m           7.09 m
+After routing, setup (TNS) / hold     -7.947 (-148.3)  -3.395 (-362.4)
+                                      / -1.283         / -0.317
+After repair_design, setup (TNS)      -2.160 (-34.7)   -2.762 (-107.1)
+End of stage, setup (TNS) / hold      -1.364 (-15.5)   -0.258 (-0.9)
+                                      / -0.116         / +0.005
+====================================  ===============  ===============
+
+Both global routes needed congestion passes (27 and 24) to end with no
+overflow. The change went into the flow with commit 2c9d57c.
