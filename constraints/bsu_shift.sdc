@@ -11,19 +11,25 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.4  [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+set clk_registers  [all_registers -clock clk]
+set ring_registers [all_registers -clock ring_clk]
+
 # The tester drives both clocks from one source during shift, and no chain
 # crosses clocks. In a capture cycle it pulses one clock only, so data
-# between clk and ring_clk never launches and captures in one pulse. The
-# crossing keeps the bounds of the func constraints: its data is bounded
-# against its synchronized request, and hold has no meaning between the
-# clocks, whose trees differ by about 5 ns of insertion (run F1).
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# between the registers of clk and those of ring_clk never launches and
+# captures in one pulse. That crossing keeps the bounds of the func
+# constraints: its data is bounded against its synchronized request, and hold
+# has no meaning between the clocks, whose trees differ by about 5 ns of
+# insertion (run F1). The bounds name registers, not clocks, so that
+# scan_en, which the tester drives in clk's timing, stays timed to the
+# registers of ring_clk for setup and hold.
+set_max_delay 13.333 -ignore_clock_latency -from $clk_registers -to $ring_registers
 # Crossing from the ring side, bounded as above.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Hold has no meaning between the clocks, as above.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# Hold has no meaning between the clocks, as above.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 13.333 -ignore_clock_latency -from $ring_registers -to $clk_registers
+# Hold has no meaning between the two clocks' registers, as above.
+set_false_path -hold -from $clk_registers -to $ring_registers
+# Hold has no meaning between the two clocks' registers, as above.
+set_false_path -hold -from $ring_registers -to $clk_registers
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
