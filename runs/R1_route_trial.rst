@@ -434,3 +434,31 @@ End of stage, setup (TNS) / hold      -1.364 (-15.5)   -0.258 (-0.9)
 
 Both global routes needed congestion passes (27 and 24) to end with no
 overflow. The change went into the flow with commit 2c9d57c.
+
+16 Cell padding and routability-driven placement (trial T2)
+===========================================================
+
+The detailed router's markers of runs F1 and F2 are met1 and met2 shorts and
+spacing faults where the engine and the list banks abut their cells, many
+of them against the met1 rails. Trial T2 (on commit 2c9d57c, 6 threads, its
+own build folder) gave every cell one free site on each side
+(``set_placement_padding -global -left 1 -right 1``, in placement and in
+every later legalization) and placed routability-driven.
+
+====================================  ===============  ===============
+Step                                  2c9d57c (F3)     T2
+====================================  ===============  ===============
+Placement, setup (TNS)                -0.479 (-1.4)    -0.656 (-2.5)
+Tree, setup / hold                    +0.030 / +0.094  +0.050 / +0.095
+Global route, wire length             7.09 m           7.22 m
+After routing, setup (TNS)            -3.395 (-362.4)  -2.148 (-1275.7)
+End of stage, setup (TNS) / hold      -0.258 (-0.9)    -0.772 (-22.6)
+                                      / +0.005         / +0.052
+Detailed route, markers after pass 0  119,651          105,604
+Detailed route, markers after pass 1  91,689           76,453
+====================================  ===============  ===============
+
+The detailed-route figures of T2 come from a probe of two passes at 4
+threads on T2's global route (stopped after pass 1); those of 2c9d57c from
+the first passes of run F3. Padding took 12 and 17% off the early markers
+but cost 0.5 ns of setup at the end of global routing. Not in the flow.
