@@ -13,7 +13,8 @@ Spoonsel-BSU runs
 Every run that decided something is listed below, with the stage it reached.
 R1 ran on the P2 placement, R2 on P3 and R3 on P4. R4 to R11 are recorded with R1.
 R11's timing is on the extracted parasitics of the routed block, before the ECO.
-F1's figures are sign-off's own: setup in func at ss, hold in shift at ss (s).
+Sign-off rows (F) give sign-off's own figures: setup in func at ss, hold in
+shift at ss (s), DRC the kit deck's markers. T rows are trials.
 Setup figures are at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty, hold
 figures at ff_n40C_1v95. Placement figures use ideal clocks and estimated
 wires. Area is the standard-cell area without taps.
@@ -41,6 +42,13 @@ R10    7e0618a    global route     -1.124    -14.0     -0.012    0         n/a  
 R11    7e0618a    detailed route   -2.260    -51.4     -0.048    n/a       2,362  n/a         antenna rounds worsen
 R12    2dff434    ECO              -1.067    -6.8      +0.046    n/a       827    n/a         sizing only, reroute
 F1     2dff434    sign-off         -1.689    -38.13    -3.994 s  n/a       147    n/a         first full pass, FAIL
+F2     0035213    sign-off         -0.962    -36.62    -0.280 s  n/a       164    620,191     clean make signoff, FAIL
+T1     0035213    global route     -0.258    -0.9      +0.005    0         n/a    n/a         strips kept free
+F3     2c9d57c    global route     -0.258    -0.9      +0.005    0         n/a    n/a         as T1, clean build
+F3     2c9d57c    ECO              -0.472    -6.1      +0.051    n/a       467    n/a         472 markers before
+F3     2c9d57c    sign-off         -0.881    -40.84    -2.485 s  n/a       98     612,739     clean make signoff, FAIL
+T2     2c9d57c    global route     -0.772    -22.6     +0.052    0         n/a    n/a         padding, not taken
+F3b    ad85dd8    sign-off         -0.881    -40.84    -2.485 s  n/a       98     612,739     shift bounds by register
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
@@ -55,3 +63,5 @@ The records below give cause, fix and figures of each run.
 * B1 Testbench and mutant runs
 * R1 First clock tree and global route, with R2 to R12 (detailed route and ECO)
 * F1 First whole sign-off run
+* F2 Sign-off runs from a clean checkout (F2, F3, F3b, F3c); trials T1 and T2
+  are in the route record, sections 15 and 16
