@@ -32,7 +32,8 @@ Signal          Frequency    Notes
 
 In scan shift both clocks come from one 50 ns tester source in phase, and
 ``test_mode`` is held high. A capture cycle pulses ``clk`` or ``ring_clk``,
-never both: the crossing between them is not timed for hold in test either. ``test_mode`` must be tied low in the application.
+never both: the crossing between them is not timed for hold in test either.
+``test_mode`` must be tied low in the application.
 
 3 Links
 =======
@@ -87,9 +88,11 @@ files are equal. The SRAM has a typical view only, so its arcs are the same in
 every model and are estimates. The SDC files source ``/opt/signoff/sdc.tcl``
 for the port budgets, which count from the mean clock arrival.
 
-The views were first written from a routed block in run F1 (layout of commit
-2dff434), which is not signed off: its routing keeps shorts in the central
-channel and its setup misses (run records, F1). Setup and hold slack of the
-block in those views' own sessions: -1.067 ns and +0.272 ns at ss_100C_1v60,
-+2.287 ns and +0.067 ns at tt_025C_1v80, +2.930 ns and +0.025 ns at
-ff_n40C_1v95. They serve a first top-level floorplan and timing budget only.
+The views were last written from the routed block of run F3 (a clean
+``make signoff`` of commit 2c9d57c), which is not signed off: its routing
+keeps shorts in the central channel, its setup misses and one net of its
+clock tree is detoured (run records, F2 and F3). Setup and hold slack of the
+block in those views' own sessions: -0.472 ns and +0.373 ns at ss_100C_1v60,
++2.043 ns and +0.153 ns at tt_025C_1v80, +2.774 ns and +0.051 ns at
+ff_n40C_1v95. The shift constraints among them are those of commit be41192.
+They serve a first top-level floorplan and timing budget only.

@@ -186,8 +186,14 @@ routing (placed cells and macros, no fill; F2 53.66%).
 6 Next
 ======
 
-* Route the clock nets first, on met3 and met4 with a wider rule, so that no
-  tree net is taken round the congested channel.
+* The detoured tree net drives three leaf buffers of ``u_drain`` at x 2,519
+  to 2,728 um, y 1,012 to 1,202 um, from a buffer at (2,469, 1,129) um: a
+  half-perimeter of about 450 um, routed at 810 fF. Two of its loads stand
+  in the 60 um strip between the halo model and the east core edge, which
+  carries the halo model's port-1 address pins, because the point-cloud pins
+  beside that strip pull ``u_drain``'s output registers there. The pins want
+  the part of the east edge above the halo model, and the clock nets want
+  routing first, on met3 and met4 with a wider rule.
 * Give ``scan_en`` a budget in the flow's constraints, so that repair builds
   a tree for it, and let the flow's hold repair see the scan inputs.
 * Pin access in the engine and list banks: padding took 12 to 17% off the
