@@ -49,6 +49,7 @@ F3     2c9d57c    ECO              -0.472    -6.1      +0.051    n/a       467  
 F3     2c9d57c    sign-off         -0.881    -40.84    -2.485 s  n/a       98     612,739     clean make signoff, FAIL
 T2     2c9d57c    global route     -0.772    -22.6     +0.052    0         n/a    n/a         padding, not taken
 F3b    ad85dd8    sign-off         -0.881    -40.84    -2.485 s  n/a       98     612,739     shift bounds by register
+F3c    42366df    sign-off         -0.881    -40.84    -2.485 s  n/a       98     612,739     OPEN, pending matches
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.

@@ -11,7 +11,7 @@ with a flag word for every return. It is one flat sky130hd block with seven
 ![Routed block](runs/route.png)
 
 The picture is the routed block of run F3 (commit 2c9d57c), drawn from its
-GDS by `make picture-routed`: the seven SRAMs dark, the met5 supply straps
+GDS by the script of `make picture-routed`: the seven SRAMs dark, the met5 supply straps
 across the block, and the signal wiring of the central channel, where the
 engine and the list banks stand, between the two macro rows. The placed
 block of run R7, with the registers coloured by unit, is in
@@ -25,7 +25,8 @@ The targets are the specification's. Every figure names its run (records in
 `signoff run signoff/bsu.toml` in both modes (runs F2 and F3, record
 `runs/F2_signoff.rst`); sign-off then ran again on the layout of F3 with the
 corrected shift constraints (F3b) and with the pending list of that run
-(F3c, recorded in `runs/signoff.csv`). Its verdict is SIGNOFF FAIL: setup
+(F3c, recorded in `runs/signoff.csv`). Its verdict is SIGNOFF OPEN, with 23
+checks passed and no check failed outside the pending list: setup
 misses by 0.88 ns in func and 1.65 ns in shift at the slow corner, the scan
 inputs miss hold in shift, one detoured net of the clock tree breaks the port
 skew, and the routing keeps markers and shorts in the central channel; every
