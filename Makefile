@@ -16,6 +16,9 @@ export BUILD
 SRAM     := sky130_sram_2kbyte_1rw1r_32x512_8
 VIEWS    := $(BUILD)/views/$(SRAM).lef $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 SDC      := constraints/bsu_func.sdc constraints/bsu_shift.sdc constraints/bsu_common.sdc
+# The flow's stages read the func constraints (which source the common ones);
+# the shift constraints are read by sign-off, the clock report and the hand-off.
+FLOW_SDC := constraints/bsu_func.sdc constraints/bsu_common.sdc
 SETTINGS := flow/settings.tcl
 RTL       = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 STAMP    := sh scripts/flow_stamp.sh
@@ -52,13 +55,13 @@ $(VIEWS) &: scripts/flow_views.sh
 $(BUILD)/synth.inputs: $(SETTINGS) flow/synth.tcl flow/abc.script $(BUILD)/design.tcl $(VIEWS) $(RTL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) LIST_DEPTH=$(LIST_DEPTH)
 
-$(BUILD)/floorplan.inputs: $(SETTINGS) flow/floorplan.tcl $(SDC) $(BUILD)/synth.v FORCE
+$(BUILD)/floorplan.inputs: $(SETTINGS) flow/floorplan.tcl $(FLOW_SDC) $(BUILD)/synth.v FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/pdn.inputs: $(SETTINGS) flow/pdn.tcl $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(BUILD)/place.inputs: $(SETTINGS) flow/session.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC) $(BUILD)/pdn.odb FORCE
+$(BUILD)/place.inputs: $(SETTINGS) flow/session.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(BUILD)/pdn.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # ------------------------------------------------------------------------------
@@ -160,19 +163,19 @@ droute: $(BUILD)/route.odb
 eco:    $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
 
-$(BUILD)/cts.inputs: $(SETTINGS) flow/session.tcl flow/cts.tcl $(SDC) $(BUILD)/place.odb FORCE
+$(BUILD)/cts.inputs: $(SETTINGS) flow/session.tcl flow/cts.tcl $(FLOW_SDC) $(BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(BUILD)/groute.inputs: $(SETTINGS) flow/session.tcl flow/groute.tcl $(SDC) $(BUILD)/cts.odb FORCE
+$(BUILD)/groute.inputs: $(SETTINGS) flow/session.tcl flow/groute.tcl $(FLOW_SDC) $(BUILD)/cts.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(BUILD)/route.inputs: $(SETTINGS) flow/session.tcl flow/droute.tcl $(SDC) $(BUILD)/groute.odb FORCE
+$(BUILD)/route.inputs: $(SETTINGS) flow/session.tcl flow/droute.tcl $(FLOW_SDC) $(BUILD)/groute.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(BUILD)/eco.inputs: $(SETTINGS) flow/session.tcl flow/extract.tcl flow/eco.tcl $(SDC) $(BUILD)/route.odb FORCE
+$(BUILD)/eco.inputs: $(SETTINGS) flow/session.tcl flow/extract.tcl flow/eco.tcl $(FLOW_SDC) $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(BUILD)/final.inputs: $(SETTINGS) flow/session.tcl flow/finish.tcl flow/gds.py $(SDC) $(VIEWS) $(BUILD)/eco.odb FORCE
+$(BUILD)/final.inputs: $(SETTINGS) flow/session.tcl flow/finish.tcl flow/gds.py $(FLOW_SDC) $(VIEWS) $(BUILD)/eco.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs

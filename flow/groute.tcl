@@ -48,6 +48,8 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 }
 global_route -start_incremental
+# As after the tree: a repair buffer inside the exclusive ring region may have
+# to move out by up to half the region's width.
 detailed_placement -max_displacement {1000 1000}
 global_route -end_incremental -congestion_report_file $build/groute_congestion_repair.rpt
 check_placement -verbose
