@@ -462,3 +462,34 @@ The detailed-route figures of T2 come from a probe of two passes at 4
 threads on T2's global route (stopped after pass 1); those of 2c9d57c from
 the first passes of run F3. Padding took 12 and 17% off the early markers
 but cost 0.5 ns of setup at the end of global routing. Not in the flow.
+
+17 Point-cloud pins above the halo model (trial T3)
+===================================================
+
+In run F3 one net of ``u_drain``'s gated clock tree was routed at 810 fF for
+a half-perimeter of about 450 um (sign-off record F2, section 4). Its loads
+stand in the 60 um strip between the halo model and the east core edge,
+which carries the halo model's port-1 address pins: the 78 point-cloud pins
+were placed at y 898 to 1,055 um, beside the halo model (y 709 to 1,125 um),
+and pulled ``u_drain``'s output registers into that strip. Trial T3 (on
+commit cc77ca7, 8 threads, its own build folder) puts the east pins between
+20 um above the halo model and the top of the central channel; nothing else
+changed.
+
+====================================  ===============  ===============
+Step                                  2c9d57c (F3)     T3
+====================================  ===============  ===============
+Placement, setup (TNS) / hold         -0.479 (-1.4)    +0.240 (0.0)
+                                      / +0.166         / +0.166
+Tree, setup / hold                    +0.030 / +0.094  +0.027 / +0.090
+Global route, congestion passes       24               16
+Global route, wire length             7.09 m           6.48 m
+After routing, setup (TNS) / hold     -3.395 (-362.4)  -1.549 (-23.9)
+                                      / -0.317         / -0.126
+====================================  ===============  ===============
+
+The stage then stopped inside ``repair_design``: its legalization could not
+place the wire buffer ``wire34373`` within the legalizer's default reach
+(``DPL-0036``). The buffer's place was not written out, so the cause is not
+known yet. The pin change is not in the flow; it needs that failure mended
+first.

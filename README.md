@@ -68,8 +68,12 @@ Open items, beside the rows above that miss:
   Keeping logic out of the edge strips (F3, route record section 15) cut
   the router's markers from 1,291 to 472 and the global-route setup from
   -1.364 to -0.258 ns, but global routing still needs congestion passes,
-  which take nets, and one net of the clock tree, far round. Clock nets
-  have no routing priority or wider rule yet.
+  which take nets, and one net of the clock tree, far round. That clock net
+  serves `u_drain`'s output registers, which the point-cloud pins pull into
+  the strip beside the halo model; with the pins above the halo model
+  (trial T3, route record section 17) global routing needed 16 passes in
+  place of 24 and 9% less wire, but its repair stage stopped on a buffer it
+  could not legalize. Clock nets have no routing priority or wider rule yet.
 - The flow times the func constraints only. `scan_en` has no budget there,
   so its net is a chain of about 40 buffers (28 ns at ss), and the scan
   inputs get no hold repair.
