@@ -490,6 +490,12 @@ After routing, setup (TNS) / hold     -3.395 (-362.4)  -1.549 (-23.9)
 
 The stage then stopped inside ``repair_design``: its legalization could not
 place the wire buffer ``wire34373`` within the legalizer's default reach
-(``DPL-0036``). The buffer's place was not written out, so the cause is not
-known yet. The pin change is not in the flow; it needs that failure mended
-first.
+(``DPL-0036``). A second run of the stage, which stops there and writes
+the database, found the buffer at (2,478.9, 43.5) um, inside the exclusive
+ring region (x 2,200 to 2,744 um, y 11 to 468 um) and in no group: the
+legalizer has to move it out by about 280 um across or 425 um up, beyond
+its default reach of 500 sites and 100 rows. It is the same cause as the
+tree buffer of section 15; here it happens inside ``repair_design``, whose
+legalization takes no reach. The pin change is not in the flow; it needs
+the ring region to stop trapping buffers of other nets first (an inclusive
+region, or a smaller one).
