@@ -496,6 +496,9 @@ ring region (x 2,200 to 2,744 um, y 11 to 468 um) and in no group: the
 legalizer has to move it out by about 280 um across or 425 um up, beyond
 its default reach of 500 sites and 100 rows. It is the same cause as the
 tree buffer of section 15; here it happens inside ``repair_design``, whose
-legalization takes no reach. The pin change is not in the flow; it needs
-the ring region to stop trapping buffers of other nets first (an inclusive
-region, or a smaller one).
+legalization takes no reach. A third run (T4) made the ring region
+inclusive, so that other cells may stand in it: placement, tree and global
+route were the same as T3's, and ``repair_design`` stopped on the same
+buffer at the same place. The region is therefore not the whole cause,
+and the rows at that place exist (the edge-strip rows are cut only west of
+x 2,240 um); the cause is still open. The pin change is not in the flow.

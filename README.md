@@ -73,8 +73,8 @@ Open items, beside the rows above that miss:
   the strip beside the halo model; with the pins above the halo model
   (trial T3, route record section 17) global routing needed 16 passes in
   place of 24 and 9% less wire, but its repair stage stopped on a wire
-  buffer that it had put inside the exclusive ring region and could not
-  legalize. Clock nets have no routing priority or wider rule yet.
+  buffer that it had put in the ring region and could not legalize (cause
+  still open). Clock nets have no routing priority or wider rule yet.
 - The flow times the func constraints only. `scan_en` has no budget there,
   so its net is a chain of about 40 buffers (28 ns at ss), and the scan
   inputs get no hold repair.
