@@ -516,8 +516,11 @@ met4 are blocked (run R3 in the run records).
 ---------
 
 The peak-record link is on the west edge and the point-cloud link on the east
-edge. The clocks, resets, ring, test and scan pins are on the south edge, in
-the part that is free of macros.
+edge, between the top of the halo model and the north row. Beside the halo
+model the point-cloud pins drew the drain unit's output registers into the
+strip that carries the halo model's port-1 address pins, where one of its
+clock nets took a detour of 810 fF (run F3). The clocks, resets, ring, test
+and scan pins are on the south edge, in the part that is free of macros.
 
 12.4 Power
 ----------
@@ -543,6 +546,44 @@ register
 Register to ``pc_*``        6.0 ns out  6.9 ns, straight from a register
 Ring ports                  20 ns       29.6 ns on ``ring_clk``
 =========================  ==========  ==========================================
+
+12.6 Clock tree and scan enable
+-------------------------------
+
+Sign-off holds every register on a port path, clock gates included, within
+0.5 ns of the mean clock arrival of its clock's registers, at every corner.
+The flow builds the trees as follows.
+
+* A ``clkbuf_16`` beside each clock pin, and a second one half way to the
+  tree's root where that is more than 600 um away.
+* The clock gates whose registers lie on port paths (``u_ingest`` and
+  ``u_drain``, the first of which is on a port path itself through
+  ``pk_valid``) are copied before the tree is built, one copy for each group
+  of at most 8 registers within 100 um, each copy beside its group and
+  driving it without a tree. A copy takes the same clock, enable and test
+  enable, so the function is unchanged. With a tree behind a gate, the gate
+  and its registers stood about 2 ns apart at the slow corner; a copy and its
+  group stand one gate delay (about 0.4 ns) apart.
+* The tree builder then builds both trees, with sink clustering. Nets whose
+  clock pins see more than 0.25 ns of slew are split, each macro clock pin
+  gets its own buffer, and clock loads more than 400 um from their driver get
+  a repeater half way.
+* The builder's delay chain in front of the register tree is shortened
+  while that tree lags the clock's mean.
+* Port window: the port registers are taken in units (a gate copy with its
+  group, or the port registers on one tree net) and brought to within 0.3 ns
+  after and 0.4 ns before the mean at the slow corner; routing made the
+  latest unit 0.08 ns later in trial T5. A late unit loses the nearest delay
+  buffer or repeater above it whose removal leaves every port unit below it
+  within the bounds; an early unit gets a clock buffer of its own. Early
+  units that block a removal take their buffer first.
+
+``scan_en`` drives every scan flop and clock gate. The flow builds its net as
+a tree of ``buf_8`` cells, loads grouped by location in groups of at most 24,
+each level allowed four times the span of the one below, and times it against
+the core clock with a budget of 4 ns, tighter than the 20 ns of the shift
+mode, so that setup and hold repair see its paths. Left to electrical repair,
+its net became a chain of about 40 buffers, 28 ns at the slow corner (run F3).
 
 13 Sizes and margins
 ====================

@@ -8,6 +8,128 @@ open_stage $build/place.odb
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Port registers and clock gate cloning
+# ------------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path, clock gates too, within
+# 0.5 ns of the mean clock arrival of its clock. A clock gate with a tree
+# behind it puts its own clock pin and its registers about 2 ns apart at the
+# slow corner, so the gates whose registers are on port paths are cloned, one
+# copy for each group of nearby registers, and each copy drives its group
+# without a tree: its clock pin and its registers then stand one gate delay
+# (about 0.4 ns) apart, both near the mean.
+
+# Registers and clock gates that a port of the given patterns reaches, or
+# that reach it, through combinational cells only.
+proc port_registers {patterns} {
+    set block [ord::get_db_block]
+    set sequential [dict create]
+    foreach cell [all_registers -cells] {
+        dict set sequential [sta::sta_to_db_inst $cell] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+            dict set sequential $inst 1
+        }
+    }
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set match 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set match 1 }
+        }
+        set net [$bterm getNet]
+        if {!$match || $net eq "NULL"} continue
+        set seen [dict create]
+        set queue [list $net]
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            if {[dict exists $seen $current] || [$current getSigType] eq "CLOCK"} continue
+            dict set seen $current 1
+            foreach iterm [$current getITerms] {
+                set inst [$iterm getInst]
+                if {$forward && ![$iterm isInputSignal]} continue
+                if {!$forward && ![$iterm isOutputSignal]} continue
+                if {[dict exists $sequential $inst]} {
+                    dict set found $inst 1
+                    continue
+                }
+                if {[[$inst getMaster] isBlock]} continue
+                foreach other [$inst getITerms] {
+                    set next [$other getNet]
+                    if {$next eq "NULL"} continue
+                    if {$forward && [$other isOutputSignal]} { lappend queue $next }
+                    if {!$forward && [$other isInputSignal]} { lappend queue $next }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# The registers of the core clock's two links (peak records and point cloud);
+# the ring clock's are one small group beside its pins.
+set port_patterns {pk_* pc_*}
+set port_insts [port_registers $port_patterns]
+puts "cts: [llength $port_insts] registers and clock gates on the ports of the core clock"
+
+set block      [ord::get_db_block]
+set clone_size 8
+set clone_span [expr {100 * [$block getDbUnitsPerMicron]}]
+set port_set   [dict create]
+foreach inst $port_insts { dict set port_set $inst 1 }
+set gate_nets  {}
+foreach gate [$block getInsts] {
+    if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads {}
+    set ports 0
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[dict exists $port_set [$iterm getInst]]} { incr ports }
+    }
+    if {!$ports} continue
+    set groups [split_loads $loads $clone_size $clone_span]
+    set index 0
+    foreach group $groups {
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+        if {$index == 0} {
+            set copy $gate
+            set net  $gated
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+            set net  [odb::dbNet_create $block "[$gated getName]_clone$index"]
+            $net setSigType CLOCK
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $net
+            }
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend gate_nets [$net getName]
+        incr index
+    }
+    puts [format "cts: %s cloned into %d gates of at most %d registers (%d on port paths)" \
+        [$gate getName] [llength $groups] $clone_size $ports]
+}
+# A copy of a gate on a port path is on it too.
+set port_insts [port_registers $port_patterns]
+connect_supplies
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -17,6 +139,10 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Non-default rules on the trunk are left off: with them, post-tree repair
 # can stop on ODB-0445 and global routing on GRT-0183.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The cloned gates drive their registers directly.
+if {[llength $gate_nets]} {
+    set_cts_config -skip_nets $gate_nets
+}
 clock_tree_synthesis \
     -root_buf          sky130_fd_sc_hd__clkbuf_16 \
     -buf_list          $clock_buffers \
@@ -265,6 +391,8 @@ foreach clock {clk ring_clk} {
     }
 }
 
+source flow/clock_window.tcl
+
 estimate_parasitics -placement
 # The tree builder may put a buffer of clk inside the ring region, which is
 # exclusive; the legalizer then moves it out by up to half the region's width
@@ -279,7 +407,7 @@ detailed_placement -max_displacement {1000 1000}
 # once the tree is built, so the mode's SDC is read again.
 set ::clock_tree_built 1
 read_sdc constraints/bsu_func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
+time_test_controls
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -224,7 +224,10 @@ set east_pins  [get_ports {pc_*}]
 set south_pins [get_ports {clk rst_n ring_* test_mode scan_*}]
 
 set_io_pin_constraint -pin_names $west_pins  -region left:$channel_low-$channel_high
-set_io_pin_constraint -pin_names $east_pins  -region right:$channel_low-$channel_high
+# The point-cloud pins stand above the halo model: beside it, they pulled
+# u_drain's output registers into the strip that carries the halo model's
+# port-1 address pins (run F3; trial T3 in the run records).
+set_io_pin_constraint -pin_names $east_pins  -region right:[expr {$halo_top + 20.0}]-$channel_high
 set_io_pin_constraint -pin_names $south_pins -region bottom:$free_west-$free_east
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -corner_avoidance 20
 

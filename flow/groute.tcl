@@ -38,7 +38,15 @@ puts [format "groute: after routing, setup wns %.3f ns, tns %.3f ns, hold wns %.
 # and only the nets that legalization then moves are routed again. The
 # congestion passes take some nets far round the middle of the block, so
 # repair_design buffers them again before timing repair (five minutes here).
-repair_design -slew_margin 10
+# repair_design legalizes its buffers within 500 sites, and a wire buffer
+# that it puts deep inside the exclusive ring region cannot leave it
+# (DPL-0036). The stage then legalizes with the wider reach used after the
+# tree and repeats the repair on what is left.
+if {[catch {repair_design -slew_margin 10} message]} {
+    puts "groute: repair_design stopped ($message); legalized with a wider reach and repeated"
+    detailed_placement -max_displacement {1000 1000}
+    repair_design -slew_margin 10
+}
 estimate_parasitics -global_routing
 puts [format "groute: after repair_design, setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

@@ -204,6 +204,86 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# scan_en drives every scan flop and clock gate. Left to repair_design, its
+# net became a chain of about 40 buffers, 28 ns long at the slow corner (run
+# F3), and broke the shift mode's setup. It gets a buffer tree instead: the
+# loads are grouped by location, each group behind a buffer at its centre,
+# and the buffers grouped again, level by level, each level allowed four
+# times the span of the one below, until one group is left on the port
+# buffer's net.
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set enable_net  [[$port_buffer findITerm X] getNet]
+set group_size 24
+set group_span [expr {150 * $dbu}]
+set level 0
+
+# Timing-driven global placement has already buffered the net; its buffers
+# are taken out and their loads gathered.
+set loads   {}
+set removed 0
+set queue   [list $enable_net]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm X] getNet]
+            lappend queue $output
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+    }
+    if {$net ne $enable_net} {
+        set driver [[$net getFirstOutput] getInst]
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { $load disconnect }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+foreach load $loads {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $enable_net
+}
+puts "place: scan enable net with [llength $loads] loads, $removed placement buffers removed"
+set tree_buffers 0
+while {[llength $loads] > $group_size} {
+    set next {}
+    set index 0
+    foreach group [split_loads $loads $group_size $group_span] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] scan_enable_${level}_$index]
+        set net    [odb::dbNet_create $block scan_enable_net_${level}_$index]
+        foreach load $group {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $net
+        }
+        [$buffer findITerm X] connect $net
+        [$buffer findITerm A] connect $enable_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend next [list [$buffer findITerm A] $x $y]
+        incr index
+        incr tree_buffers
+    }
+    puts "place: scan enable tree level $level, [llength $next] buffers"
+    set loads $next
+    set group_span [expr {$group_span * 4}]
+    incr level
+}
+puts "place: scan enable tree of $tree_buffers buffers in $level levels"
+connect_supplies
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
 

@@ -2,6 +2,18 @@
 # session.tcl  Session setup and reports of the placed stages
 # ==============================================================================
 
+# The test controls are left free in the flow so that their nets are
+# buffered and sized like any other. scan_en, which sign-off times in shift
+# mode only (20 ns of 50 ns), gets a budget against the core clock here, so
+# that timing repair sees its paths, hold among them. The budget leaves 8.9
+# ns of the core period to its net, tighter than shift mode's 29.6 ns.
+proc time_test_controls {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set core [at_mean_arrival clk]
+    set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+    set_input_delay {*}$core -max 4.0 [get_ports scan_en]
+}
+
 proc open_stage {database} {
     global threads signal_layers clock_layers dont_use
     set_thread_count $threads
@@ -9,9 +21,7 @@ proc open_stage {database} {
     read_db $database
     read_sdc constraints/bsu_func.sdc
 
-    # The test controls are left free in the flow so that their nets are
-    # buffered and sized like any other.
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    time_test_controls
 
     set_dont_use $dont_use
     set_parasitics_estimate
@@ -33,4 +43,20 @@ proc report_stage {stage} {
     report_design_area
     puts [format "%s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" $stage \
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+# Splits a list of {iterm x y} in halves along the longer side until each
+# part holds at most size loads within a half-perimeter of span (dbu).
+proc split_loads {loads size span} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || ([llength $loads] <= $size && $dx + $dy <= $span)} {
+        return [list $loads]
+    }
+    set loads [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+    set half [expr {[llength $loads] / 2}]
+    return [concat [split_loads [lrange $loads 0 [expr {$half - 1}]] $size $span] \
+                   [split_loads [lrange $loads $half end] $size $span]]
 }
