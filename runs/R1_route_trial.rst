@@ -502,3 +502,58 @@ route were the same as T3's, and ``repair_design`` stopped on the same
 buffer at the same place. The region is therefore not the whole cause,
 and the rows at that place exist (the edge-strip rows are cut only west of
 x 2,240 um); the cause is still open. The pin change is not in the flow.
+
+18 Port register window, gate copies and scan enable tree (trials T5, T6)
+=========================================================================
+
+Run F3 put 326 of the 440 port registers of ``clk`` more than 0.5 ns from
+the clock's mean arrival at ss (sign-off, item ``port_skew``). A reading of
+its extracted slow corner showed why: the port registers are those of
+``u_ingest`` and ``u_drain``, which stand behind the two units' clock gates,
+and those gated trees arrived 0.3 to 0.7 ns after the mean, one net of
+``u_drain``'s up to 2.7 ns after it (section 17); ``u_ingest``'s gate is a
+port register itself, since ``pk_valid`` enables it, and stood about 1.5 ns
+before the mean, 2 ns ahead of its own registers. No single move of the
+tree can put a gate and a tree behind it both within 0.5 ns of one time.
+
+The trials ran the tree and global-route stages in their own folders, on
+the point-cloud pins of T3, at 6 threads:
+
+* T5, on T3's placement: the two gates copied once for each group of at
+  most 16 registers within 150 um (86 copies), each copy driving its group
+  without a tree; then a port window step, first moving late units to the
+  input net of their driver. That moved dozens of copies onto the same
+  delay-chain nets, whose delay then grew, and did not converge (worst
+  +1.40 ns after 10 passes). Taking out a delay buffer or repeater above a
+  late unit instead, where every port unit below stays within the bound,
+  converged at +0.384 ns (bound 0.4 ns both ways).
+* T6, with ``scan_en`` rebuilt as a tree in placement (timing-driven global
+  placement had already put 557 buffers on it; they are removed and 573
+  ``buf_8`` in three levels replace them), copies of at most 8 registers
+  within 100 um (147 copies), bounds of 0.3 ns after and 0.4 ns before the
+  mean, and several removals on one branch in a pass. T6's tree stage was
+  run on T6's placement in T5's folder.
+
+====================================  ===============  ===============  ===============
+Step                                  F3 (2c9d57c)     T5               T6
+====================================  ===============  ===============  ===============
+Placement, setup / hold               -0.479 / +0.166  +0.240 / +0.166  +0.160 / +0.165
+Tree, setup / hold after repair       +0.030 / +0.094  +0.043 / +0.089  +0.002 / +0.085
+Port units at the tree, ss            n/a              -0.33 to +0.38   -0.29 to +0.35
+Global route, overflow                0                0                0
+Global route, setup (TNS) / hold      -0.258 (-0.9)    -0.227 (-0.5)    -0.311 (-5.8)
+                                      / +0.005         / -0.051         / +0.030
+Port units at global route, ss        n/a              -0.34 to +0.47   -0.29 to +0.44
+====================================  ===============  ===============  ===============
+
+Port unit figures are the earliest and latest clock pin of the units
+against the mean register arrival, on estimated parasitics at the tree and
+on global-route parasitics after it, late arrival at ss. Sign-off reads
+them about 5% smaller (its early arrivals carry the 0.95 derate; run F3 read
+8.824 ns where this reading gave 9.265 ns), and on its own extraction. In
+T5 ``repair_design`` in global routing stopped on ``DPL-0036`` again, and the
+stage's new fallback (legalize with the wider reach, repair again) carried
+it through; T6 did not stop. Before repair, the tree stage showed -14 ns of
+setup: the copies' enable net, driven by a ``nand4_1``, had gained 72 loads,
+which ``repair_design`` buffered. T6's flow is that of commit aa97ed3, which
+run F4 builds from a clean checkout.

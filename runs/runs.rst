@@ -50,6 +50,9 @@ F3     2c9d57c    sign-off         -0.881    -40.84    -2.485 s  n/a       98   
 T2     2c9d57c    global route     -0.772    -22.6     +0.052    0         n/a    n/a         padding, not taken
 F3b    ad85dd8    sign-off         -0.881    -40.84    -2.485 s  n/a       98     612,739     shift bounds by register
 F3c    42366df    sign-off         -0.881    -40.84    -2.485 s  n/a       98     612,739     OPEN, pending matches
+T3     cc77ca7    global route     -1.549    -23.9     -0.126    0         n/a    n/a         pins above halo model
+T5     7e050ca    global route     -0.227    -0.5      -0.051    0         n/a    n/a         gate copies, window
+T6     7e050ca    global route     -0.311    -5.8      +0.030    0         n/a    n/a         scan_en tree, in aa97ed3
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
@@ -64,5 +67,5 @@ The records below give cause, fix and figures of each run.
 * B1 Testbench and mutant runs
 * R1 First clock tree and global route, with R2 to R12 (detailed route and ECO)
 * F1 First whole sign-off run
-* F2 Sign-off runs from a clean checkout (F2, F3, F3b, F3c); trials T1 and T2
-  are in the route record, sections 15 and 16
+* F2 Sign-off runs from a clean checkout (F2, F3, F3b, F3c, F4); trials T1
+  to T6 are in the route record, sections 15 to 18
