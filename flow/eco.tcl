@@ -25,9 +25,12 @@ foreach corner $corners {
 }
 report_extracted "routed"
 
-# Sign-off extracts with its own rules, a few tens of picoseconds apart
+# Sign-off extracts with its own rules, a few tens of picoseconds apart. It
+# takes minimum RC at the fast corner, where this session reads the one
+# extraction at both corners: in run F4 it read hold 62 ps lower at ff
+# (+0.054 ns here, -0.008 ns there), so hold keeps a wider margin.
 set setup_margin 0.05
-set hold_margin  0.05
+set hold_margin  0.12
 if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin} {
     puts "eco: nothing to repair"
     write_db $build/eco.odb
