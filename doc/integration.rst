@@ -88,11 +88,12 @@ files are equal. The SRAM has a typical view only, so its arcs are the same in
 every model and are estimates. The SDC files source ``/opt/signoff/sdc.tcl``
 for the port budgets, which count from the mean clock arrival.
 
-The views were last written from the routed block of run F3 (a clean
-``make signoff`` of commit 2c9d57c), which is not signed off: its routing
-keeps shorts in the central channel, its setup misses and one net of its
-clock tree is detoured (run records, F2 and F3). Setup and hold slack of the
-block in those views' own sessions: -0.472 ns and +0.373 ns at ss_100C_1v60,
-+2.043 ns and +0.153 ns at tt_025C_1v80, +2.774 ns and +0.051 ns at
-ff_n40C_1v95. The shift constraints among them are those of commit be41192.
-They serve a first top-level floorplan and timing budget only.
+The views were last written from the routed block of run F4 (a clean
+``make signoff`` of commit aa97ed3, resumed at its ECO stage with the fix
+of 3efb24b), which is not signed off: its routing keeps shorts in the
+central channel and its setup misses (run record F4). Setup and hold slack
+of the block in those views' own sessions: -0.250 ns and +0.115 ns at
+ss_100C_1v60, +2.162 ns and +0.039 ns at tt_025C_1v80, +2.828 ns and +0.009
+ns at ff_n40C_1v95. In F4 the port registers of ``clk`` stand within
+0.381 ns of the clock's mean arrival at ss, so a top can time the port
+budgets against the mean. They serve a first top-level floorplan and timing budget only.

@@ -571,9 +571,11 @@ The flow builds the trees as follows.
 * The builder's delay chain in front of the register tree is shortened
   while that tree lags the clock's mean.
 * Port window: the port registers are taken in units (a gate copy with its
-  group, or the port registers on one tree net) and brought to within 0.3 ns
-  after and 0.4 ns before the mean at the slow corner; routing made the
-  latest unit 0.08 ns later in trial T5. A late unit loses the nearest delay
+  group, or the port registers on one tree net) and brought towards 0.3 ns
+  after and 0.4 ns before the mean at the slow corner (in run F4 they ended
+  0.29 ns before to 0.35 ns after it at the tree, and sign-off read 0.381 ns
+  at most on the routed block); routing made the latest unit 0.08 ns later
+  in trial T5. A late unit loses the nearest delay
   buffer or repeater above it whose removal leaves every port unit below it
   within the bounds; an early unit gets a clock buffer of its own. Early
   units that block a removal take their buffer first.

@@ -557,3 +557,17 @@ it through; T6 did not stop. Before repair, the tree stage showed -14 ns of
 setup: the copies' enable net, driven by a ``nand4_1``, had gained 72 loads,
 which ``repair_design`` buffered. T6's flow is that of commit aa97ed3, which
 run F4 builds from a clean checkout.
+
+19 Macro clock pins in the port window (trial T7, tree stage only)
+==================================================================
+
+Run F4 put the macros' clock pins 0.945 ns after the registers' mean at ss
+(clock report, offset column; F3 0.683 ns). Trial T7 added each macro clock
+pin to the window step of section 18 as a unit of its own, on the tree
+checkpoint of T6 (before the window step), and read the result on
+estimated parasitics at ss: the 14 pins ended 0.05 to 0.54 ns after the
+mean, three of them (``u_tile1_slot1`` and ``u_tile2_slot1`` clk1,
+``u_halo_model`` clk0) above the 0.3 ns bound, where every delay buffer
+above them also feeds early port units. The port units then ended at -0.29
+to +0.39 ns, against -0.29 to +0.35 ns in T6. The step did not reach global route and is not in the flow; the
+macros want a branch of their own, fed earlier than the registers' leaves.

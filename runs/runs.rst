@@ -53,6 +53,10 @@ F3c    42366df    sign-off         -0.881    -40.84    -2.485 s  n/a       98   
 T3     cc77ca7    global route     -1.549    -23.9     -0.126    0         n/a    n/a         pins above halo model
 T5     7e050ca    global route     -0.227    -0.5      -0.051    0         n/a    n/a         gate copies, window
 T6     7e050ca    global route     -0.311    -5.8      +0.030    0         n/a    n/a         scan_en tree, in aa97ed3
+F4     aa97ed3    global route     -0.311    -5.8      +0.030    0         n/a    n/a         as T6, clean build
+F4     3efb24b    ECO              -0.250    -2.1      +0.054    n/a       328    n/a         ECO resumed, 427 before
+F4     3efb24b    sign-off         -0.664    -25.75    +0.160 s  n/a       71     605,725     port window met, FAIL
+F4b    03223c3    sign-off         -0.664    -25.75    +0.160 s  n/a       71     605,725     OPEN, pending matches
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
@@ -67,5 +71,6 @@ The records below give cause, fix and figures of each run.
 * B1 Testbench and mutant runs
 * R1 First clock tree and global route, with R2 to R12 (detailed route and ECO)
 * F1 First whole sign-off run
-* F2 Sign-off runs from a clean checkout (F2, F3, F3b, F3c, F4); trials T1
-  to T6 are in the route record, sections 15 to 18
+* F2 Sign-off runs from a clean checkout (F2, F3, F3b, F3c); trials T1 to
+  T7 are in the route record, sections 15 to 19
+* F4 Sign-off run with the port register window (F4, F4b)
