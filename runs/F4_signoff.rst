@@ -33,6 +33,11 @@ F4    3efb24b    02:10 to 02:58   ``make signoff`` again in the same clone: the
 F4b  03223c3    03:00 to 03:22   ``signoff run`` again on the layout of F4, in
                                   the project folder, with the pending list of
                                   F4
+F5   03223c3    03:00 to 03:36   ``make signoff`` again in F4's clone with the
+                                  ECO's hold margin raised from 0.05 to 0.12 ns:
+                                  ECO, fill, GDS and sign-off; stopped by hand
+                                  during sign-off's DRC once its timing and
+                                  routing items were read
 ====  =========  ===============  =================================================
 
 2 Stages
@@ -132,8 +137,14 @@ Every miss of F4 stands in ``signoff/pending`` of commit 03223c3:
 * hold, func and shift, ff: -0.008 ns on two endpoints, ``pk_data[66]`` to
   ``u_ingest.skid_data[1][66]``. The ECO read +0.054 ns on its own
   extraction, which it reads at both corners, where sign-off takes minimum
-  RC at the fast corner; commit 03223c3 raises the ECO's hold margin from
-  0.05 to 0.12 ns, which no run has used yet.
+  RC at the fast corner. Run F5 raised the ECO's hold margin from 0.05 to
+  0.12 ns (commit 03223c3): the ECO then read +0.116 ns, but sign-off still
+  read -0.0077 ns on the same two endpoints, and the router's markers rose
+  from 328 to 445 (routing items of F5: met1 shorts 197, met1 spacing 80,
+  met2 shorts 62, met2 spacing 43, met3 spacing 14, met4 spacing 3). The
+  margin went back to 0.05 ns. The 8 ps are not an extraction difference
+  of the ECO's repair; the input path's hold against the mean arrival wants
+  a reading of its own.
 * clock slew at tt: 200.8 ps on one clock pin (limit 150 ps).
 * slew 7,361 / 1,652 / 602 pins over at ss / tt / ff, capacitance 14 / 8 / 1
   pins, among them one SRAM read-data pin.

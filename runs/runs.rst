@@ -57,6 +57,7 @@ F4     aa97ed3    global route     -0.311    -5.8      +0.030    0         n/a  
 F4     3efb24b    ECO              -0.250    -2.1      +0.054    n/a       328    n/a         ECO resumed, 427 before
 F4     3efb24b    sign-off         -0.664    -25.75    +0.160 s  n/a       71     605,725     port window met, FAIL
 F4b    03223c3    sign-off         -0.664    -25.75    +0.160 s  n/a       71     605,725     OPEN, pending matches
+F5     03223c3    sign-off         -0.661    -26.41    n/a       n/a       n/a    n/a         hold margin, not taken
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
@@ -73,4 +74,4 @@ The records below give cause, fix and figures of each run.
 * F1 First whole sign-off run
 * F2 Sign-off runs from a clean checkout (F2, F3, F3b, F3c); trials T1 to
   T7 are in the route record, sections 15 to 19
-* F4 Sign-off run with the port register window (F4, F4b)
+* F4 Sign-off run with the port register window (F4, F4b, F5)

@@ -82,10 +82,10 @@ Open items, beside the rows above that miss:
   priority or wider rule yet.
 - No antenna round follows the detailed route (in R11 the rounds made the
   routing worse), so 296 nets break the antenna rule.
-- The ECO reads one extraction at both corners, where sign-off takes
-  minimum RC at the fast corner: F4's hold read +0.054 ns there and -0.008
-  ns at sign-off. Commit 03223c3 raises the ECO's hold margin to 0.12 ns;
-  no complete run has used it yet.
+- Hold at ff on `pk_data[66]` reads +0.054 ns in the ECO and -0.008 ns at
+  sign-off. A hold margin of 0.12 ns in the ECO (run F5) did not move that
+  path and raised the router's markers from 328 to 445, so the margin
+  stayed at 0.05 ns; the cause is not yet read.
 - The ECO's setup repair sizes cells only: buffer removal crashed it and
   buffering stopped on `RSZ-0074` (R12).
 - The SRAM timing views are typical only, so paths through the SRAMs are
