@@ -212,25 +212,25 @@ The core registers are listed below. Addresses are register word addresses of
 writes. An address not listed reads as 0 and ignores writes. A write to a
 read-only register is accepted and ignored.
 
-=============  ===================  ======  ==========================  =========
-Address        Name                 Access  Bits                        Reset
-=============  ===================  ======  ==========================  =========
-0x000          ``CONTROL``          RW      0 run                       0
-0x001          ``SAT_THRESHOLD``    RW      6:0 saturation threshold    8
-0x002          ``REMOVE_THRESHOLD`` RW      12:0 removal threshold      64
-0x003          ``WIDTH_WINDOW``     RO      3:0 reserved, reads 0       0
-0x004          ``STATUS``           RO      see below                   0
-0x005          ``TILE_COUNT``       RO      23:0 tiles drained, wraps   0
-0x006          ``DROP_COUNT``       RO      23:0 candidates dropped,    0
-                                            saturates
-0x007          ``REMOVE_COUNT``     RO      23:0 returns removed,       0
-                                            saturates
-0x008          ``FRAMING_ERRORS``   RO      23:0 framing errors,        0
-                                            saturates
-0x040 to 0x05F ``AMP_TABLE``        RW *    12:0 estimated amplitude    0
-0x080 to 0x0AF ``ZONE_MAP``         RW *    2:0 zone                    0
-0x200 to 0x3FF ``HALO_MODEL``       RW *    17:0 halo word              kept
-=============  ===================  ======  ==========================  =========
+===============  =====================  ======  ==========================  =========
+Address          Name                   Access  Bits                        Reset
+===============  =====================  ======  ==========================  =========
+0x000            ``CONTROL``            RW      0 run                       0
+0x001            ``SAT_THRESHOLD``      RW      6:0 saturation threshold    8
+0x002            ``REMOVE_THRESHOLD``   RW      12:0 removal threshold      64
+0x003            ``WIDTH_WINDOW``       RO      3:0 reserved, reads 0       0
+0x004            ``STATUS``             RO      see below                   0
+0x005            ``TILE_COUNT``         RO      23:0 tiles drained, wraps   0
+0x006            ``DROP_COUNT``         RO      23:0 candidates dropped,    0
+                                                saturates
+0x007            ``REMOVE_COUNT``       RO      23:0 returns removed,       0
+                                                saturates
+0x008            ``FRAMING_ERRORS``     RO      23:0 framing errors,        0
+                                                saturates
+0x040 to 0x05F   ``AMP_TABLE``          RW *    12:0 estimated amplitude    0
+0x080 to 0x0AF   ``ZONE_MAP``           RW *    2:0 zone                    0
+0x200 to 0x3FF   ``HALO_MODEL``         RW *    17:0 halo word              kept
+===============  =====================  ======  ==========================  =========
 
 An access marked * writes only while the block is stopped (the run bit clear
 and every buffer FREE) and is refused otherwise. Reads are never refused. The

@@ -38,31 +38,31 @@ tiles under full load.
 Data enters at the west edge and leaves at the east edge. The units are listed
 below in data-flow order.
 
-==================  ====================  ================================================
-Unit                Module                Function
-==================  ====================  ================================================
-Ingest              ``bsu_ingest``        Skid buffer on the peak-record link, tile and
-                                          frame framing, saturation flag, amplitude
-                                          estimate, tile writes, list insertion
-Buffer control      ``bsu_buffer_ctrl``   Buffer and bank rotation, tile records, port-0
-                                          multiplexing of the tile macros
-Candidate list      ``bsu_cand_list``     One bank of ``LIST_DEPTH`` sorted entries, kill
-                    (two instances)       compare, first-live select
-Halo engine         ``bsu_halo_engine``   Candidate sequencing, own-word read, clipped
-                                          walk, halo model read, scale, update,
-                                          write-back, kill broadcast
-Drain               ``bsu_drain``         Tile read-out, point-cloud word, output
-                                          register and skid buffer
-Ring node           ``bsu_ring_node``     ``ring_clk`` domain. Byte pass-through, packet
-                                          decode, command handshake, read-data and status
-Core registers      ``bsu_regs``          ``clk`` domain. Configuration, status, counters,
-                                          amplitude table, zone map, halo model port 0
-Infrastructure      ``bsu_sram``,         Wrappers of the macros, clock gates and
-                    ``bsu_clock_gate``,   synchronizers
+==================  ======================  ================================================
+Unit                Module                  Function
+==================  ======================  ================================================
+Ingest              ``bsu_ingest``          Skid buffer on the peak-record link, tile and
+                                            frame framing, saturation flag, amplitude
+                                            estimate, tile writes, list insertion
+Buffer control      ``bsu_buffer_ctrl``     Buffer and bank rotation, tile records, port-0
+                                            multiplexing of the tile macros
+Candidate list      ``bsu_cand_list``       One bank of ``LIST_DEPTH`` sorted entries, kill
+                    (two instances)         compare, first-live select
+Halo engine         ``bsu_halo_engine``     Candidate sequencing, own-word read, clipped
+                                            walk, halo model read, scale, update,
+                                            write-back, kill broadcast
+Drain               ``bsu_drain``           Tile read-out, point-cloud word, output
+                                            register and skid buffer
+Ring node           ``bsu_ring_node``       ``ring_clk`` domain. Byte pass-through, packet
+                                            decode, command handshake, read-data and status
+Core registers      ``bsu_regs``            ``clk`` domain. Configuration, status, counters,
+                                            amplitude table, zone map, halo model port 0
+Infrastructure      ``bsu_sram``,           Wrappers of the macros, clock gates and
+                    ``bsu_clock_gate``,     synchronizers
                     ``bsu_sync``,
                     ``bsu_reset_sync``,
                     ``bsu_cdc_handshake``
-==================  ====================  ================================================
+==================  ======================  ================================================
 
 ``LIST_DEPTH`` is the only sizing parameter. It lies between 64 and 128 and is
 set from the first synthesis so that the block comes nearest 36,000 cells.
@@ -85,8 +85,8 @@ The instances and their contents are listed below.
 =====================================  ===================================  ====================================  ==================
 Instance                               Content                              Port 0                                Port 1
 =====================================  ===================================  ====================================  ==================
-``u_tile0_slot0`` to ``u_tile2_slot1``  Tile buffer b, return slot s        Ingest write, halo write-back, drain  Halo engine read
-                                                                            read
+``u_tile0_slot0`` to                   Tile buffer b, return slot s         Ingest write, halo write-back, drain  Halo engine read
+``u_tile2_slot1``                                                           read
 ``u_halo_model``                       Halo model                           Ring load and read-back               Halo engine read
 =====================================  ===================================  ====================================  ==================
 
@@ -536,16 +536,16 @@ with 3 mW for each macro.
 The port budgets count from the mean clock arrival at the registers. They
 leave the internal paths below.
 
-=========================  ==========  ==========================================
-Path                       Budget      Internal time at 13.333 ns, 0.4 ns margin
-=========================  ==========  ==========================================
-``pk_data`` to skid buffer  8.7 ns in   4.2 ns, straight into a register
-Register to ``pk_ready``    8.7 ns out  4.2 ns, straight from a register
-``pc_ready`` to output      6.0 ns in   6.9 ns, one load enable
+===========================  ===========  ==========================================
+Path                         Budget       Internal time at 13.333 ns, 0.4 ns margin
+===========================  ===========  ==========================================
+``pk_data`` to skid buffer   8.7 ns in    4.2 ns, straight into a register
+Register to ``pk_ready``     8.7 ns out   4.2 ns, straight from a register
+``pc_ready`` to output       6.0 ns in    6.9 ns, one load enable
 register
-Register to ``pc_*``        6.0 ns out  6.9 ns, straight from a register
-Ring ports                  20 ns       29.6 ns on ``ring_clk``
-=========================  ==========  ==========================================
+Register to ``pc_*``         6.0 ns out   6.9 ns, straight from a register
+Ring ports                   20 ns        29.6 ns on ``ring_clk``
+===========================  ===========  ==========================================
 
 12.6 Clock tree and scan enable
 -------------------------------

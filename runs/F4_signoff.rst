@@ -30,10 +30,10 @@ F4    3efb24b    02:10 to 02:58   ``make signoff`` again in the same clone: the
                                   not run again (their inputs' contents were
                                   unchanged), then ECO, fill, GDS, sign-off and
                                   the own steps
-F4b  03223c3    03:00 to 03:22   ``signoff run`` again on the layout of F4, in
+F4b   03223c3    03:00 to 03:22   ``signoff run`` again on the layout of F4, in
                                   the project folder, with the pending list of
                                   F4
-F5   03223c3    03:00 to 03:36   ``make signoff`` again in F4's clone with the
+F5    03223c3    03:00 to 03:36   ``make signoff`` again in F4's clone with the
                                   ECO's hold margin raised from 0.05 to 0.12 ns:
                                   ECO, fill, GDS and sign-off; stopped by hand
                                   during sign-off's DRC once its timing and
