@@ -163,7 +163,7 @@ droute: $(BUILD)/route.odb
 eco:    $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
 
-$(BUILD)/cts.inputs: $(SETTINGS) flow/session.tcl flow/cts.tcl flow/clock_window.tcl $(FLOW_SDC) $(BUILD)/place.odb FORCE
+$(BUILD)/cts.inputs: $(SETTINGS) flow/session.tcl flow/cts.tcl flow/clock_window.tcl flow/clock_macros.tcl $(FLOW_SDC) $(BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/groute.inputs: $(SETTINGS) flow/session.tcl flow/groute.tcl $(FLOW_SDC) $(BUILD)/cts.odb FORCE

@@ -579,6 +579,19 @@ The flow builds the trees as follows.
   buffer or repeater above it whose removal leaves every port unit below it
   within the bounds; an early unit gets a clock buffer of its own. Early
   units that block a removal take their buffer first.
+* Macro balance: the macros' clock pins are brought within 0.25 ns of the
+  registers' mean at the slow corner. The builder balances them with chains
+  of delay buffers sized before the fixes above, so they ended 0.16 to 1.2 ns
+  after the mean on run F4's tree and 0.945 ns after it on average at
+  sign-off. A delay buffer or repeater whose subtree drives macro clock pins
+  only is taken out, nearest the pin first, where every pin below it stays
+  within the bound; a pin still late then has its own buffer moved one stage
+  up the tree, a pass at a time; an early pin gets a buffer in front of its
+  own. Registers keep their arrivals but for the load that a moved buffer
+  adds to a tree net. The target is the window that sign-off gives the port
+  registers: every macro clock pin within 0.5 ns of the registers' mean in
+  each mode at each corner, which the project's clock report checks on the
+  routed block.
 
 ``scan_en`` drives every scan flop and clock gate. The flow builds its net as
 a tree of ``buf_8`` cells, loads grouped by location in groups of at most 24,

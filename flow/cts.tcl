@@ -392,6 +392,7 @@ foreach clock {clk ring_clk} {
 }
 
 source flow/clock_window.tcl
+source flow/clock_macros.tcl
 
 estimate_parasitics -placement
 # The tree builder may put a buffer of clk inside the ring region, which is
@@ -408,6 +409,7 @@ detailed_placement -max_displacement {1000 1000}
 set ::clock_tree_built 1
 read_sdc constraints/bsu_func.sdc
 time_test_controls
+tighten_input_hold
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -14,6 +14,17 @@ proc time_test_controls {} {
     set_input_delay {*}$core -max 4.0 [get_ports scan_en]
 }
 
+# Sign-off's extraction read the hold slack of the peak-record inputs 62 ps
+# lower at the fast corner than the flow's own (run F4: -0.008 ns at
+# u_ingest's skid registers from pk_data[66], +0.054 ns in the ECO stage).
+# The flow times the core clock's data inputs with 0.1 ns less minimum input
+# delay than the mode's constraints, so that hold repair leaves that much more
+# on their paths; the constraints handed to sign-off are unchanged.
+proc tighten_input_hold {} {
+    set core [at_mean_arrival clk]
+    set_input_delay {*}$core -min -0.1 [get_ports {pk_valid pk_data[*] pc_ready}]
+}
+
 proc open_stage {database} {
     global threads signal_layers clock_layers dont_use
     set_thread_count $threads
@@ -22,6 +33,7 @@ proc open_stage {database} {
     read_sdc constraints/bsu_func.sdc
 
     time_test_controls
+    tighten_input_hold
 
     set_dont_use $dont_use
     set_parasitics_estimate

@@ -71,12 +71,15 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
         if {[llength $macro_latencies]} {
             set macro_mean [expr {[tcl::mathop::+ {*}$macro_latencies] / [llength $macro_latencies]}]
             set macro_offset [format %.3f [expr {$macro_mean - $mean}]]
+            set macro_range  [format %.3f/%.3f [expr {[tcl::mathfunc::min {*}$macro_latencies] - $mean}] \
+                                               [expr {[tcl::mathfunc::max {*}$macro_latencies] - $mean}]]
         } else {
             set macro_offset -
+            set macro_range  -
         }
-        puts [format "clock_report: row %s %s %s %d %d %.3f %.3f %.3f %.3f %s %.0f" \
+        puts [format "clock_report: row %s %s %s %d %d %.3f %.3f %.3f %.3f %s %s %.0f" \
             $mode $corner $name [llength $latencies] [llength $macro_latencies] \
-            $minimum $mean $maximum $skew $macro_offset [expr {$max_slew * 1000}]]
+            $minimum $mean $maximum $skew $macro_offset $macro_range [expr {$max_slew * 1000}]]
     }
     exit 0
 }
@@ -153,7 +156,7 @@ foreach mode $modes {
         foreach line [split $output "\n"] {
             if {[regexp {^clock_report: FAIL} $line]} { fail [string range $line 20 end] }
             if {![regexp {^clock_report: row (.*)$} $line -> row]} continue
-            if {[llength $row] != 11} { fail "unparsed line: $line" }
+            if {[llength $row] != 12} { fail "unparsed line: $line" }
             lappend rows $row
             incr found
         }
@@ -166,10 +169,12 @@ unset ::env(CLOCK_REPORT_MODE) ::env(CLOCK_REPORT_CORNER)
 # Table
 # ------------------------------------------------------------------------------
 
-set format "%-6s %-13s %-9s %9s %7s %9s %9s %9s %9s %12s %10s"
+set format "%-6s %-13s %-9s %9s %7s %9s %9s %9s %9s %12s %13s %10s"
 puts ""
 puts "Clock latency at register and macro clock pins, late rising arrival (ns)"
-puts [format $format mode corner clock registers macros min mean max skew macro-offset "slew (ps)"]
+puts "macro-offset: mean of the macro clock pins less the registers' mean;"
+puts "macro-range: earliest and latest macro clock pin less the registers' mean"
+puts [format $format mode corner clock registers macros min mean max skew macro-offset macro-range "slew (ps)"]
 foreach row $rows {
     puts [format $format {*}$row]
 }
@@ -177,4 +182,24 @@ puts ""
 puts [format "Core area                %10.0f um2" $core_area]
 puts [format "Starting utilization     %10.2f %%  (synthesized cells and macros)" [expr {100.0 * $synth_area / $core_area}]]
 puts [format "Final utilization        %10.2f %%  (placed cells and macros, no fill)" [expr {100.0 * $placed_area / $core_area}]]
+
+# Balance: the specification holds every macro clock pin within the window
+# that sign-off gives the port registers, 0.5 ns of the registers' mean, in
+# each mode at each corner.
+set macro_window 0.5
+set unbalanced {}
+foreach row $rows {
+    lassign $row mode corner name registers macros
+    set range [lindex $row 10]
+    if {$range eq "-"} continue
+    lassign [split $range /] early late
+    if {$early < -$macro_window || $late > $macro_window} {
+        lappend unbalanced "$mode $corner $name $range"
+    }
+}
+puts ""
+if {[llength $unbalanced]} {
+    fail "macro clock pins further than $macro_window ns from the registers' mean: [join $unbalanced {; }]"
+}
+puts "Macro clock pins within $macro_window ns of the registers' mean in every mode and corner"
 puts "clock_report: PASS"
