@@ -571,3 +571,47 @@ mean, three of them (``u_tile1_slot1`` and ``u_tile2_slot1`` clk1,
 above them also feeds early port units. The port units then ended at -0.29
 to +0.39 ns, against -0.29 to +0.35 ns in T6. The step did not reach global route and is not in the flow; the
 macros want a branch of their own, fed earlier than the registers' leaves.
+
+20 Macro clock pins balanced (trial T8, tree and global route)
+==============================================================
+
+A reading of F4's tree (its tree-stage database, estimated parasitics, ss)
+showed where the macros' lateness comes from: each macro clock pin hangs
+below a chain of five to ten delay buffers that the tree builder put in to
+balance it against the register tree. Those chains were sized before the
+fixes of the tree stage; the chain in front of the register tree is then
+shortened and each pin gains its own buffer, so the pins come out late. The
+chains are mostly private to the macros: only their upper ends also feed
+registers or clock gates.
+
+T8 runs a step after the port window (``flow/clock_macros.tcl``) on F4's
+placement: a delay buffer or repeater whose subtree drives macro clock pins
+only is taken out, delay buffers first and the one nearest the pin first,
+while the pin ends more than 0.25 ns after the registers' mean and every pin
+below stays within 0.25 ns before it (36 buffers); a pin still late then has
+its own buffer moved one stage up the tree, one stage a pass (15 moves in
+two passes, two buffers left without loads removed). Registers keep their
+arrivals but for the load that a moved buffer adds to a tree net.
+
+====================================  ===============  ===============
+Step                                  F4 (aa97ed3)     T8
+====================================  ===============  ===============
+Macro clock pins at the tree, ss      +0.16 to +1.65   -0.105 to +0.219
+Port units at the tree, ss            -0.29 to +0.35   -0.29 to +0.35
+Tree, setup / hold after repair       +0.002 / +0.085  +0.010 / +0.090
+Global route, overflow                0                0
+Global route, setup (TNS) / hold      -0.311 (-5.8)    -0.095 (-0.3)
+                                      / +0.030         / +0.015
+====================================  ===============  ===============
+
+The F4 column of the macro row is read on F4's tree-stage database before
+the step, in T8's session (the step's first pass); sign-off put the pins
+0.007 to 1.594 ns after the mean on F4's routed block (clock report). The
+project's clock report now fails where a macro clock pin stands more than
+0.5 ns from the registers' mean in any mode or corner; on F4's layout it
+printed ``clock_report: FAIL macro clock pins further than 0.5 ns from the
+registers' mean`` with 0.007/1.594 ns at ss, 0.003/0.910 ns at tt and
+0.003/0.618 ns at ff. The step is in the flow from commit 1643ef2, which
+run F6 builds from a clean checkout; T8 ran it without that commit's other
+change (0.1 ns less minimum input delay on the core data inputs in the
+flow), at 8 threads.

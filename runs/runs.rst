@@ -58,6 +58,7 @@ F4     3efb24b    ECO              -0.250    -2.1      +0.054    n/a       328  
 F4     3efb24b    sign-off         -0.664    -25.75    +0.160 s  n/a       71     605,725     port window met, FAIL
 F4b    03223c3    sign-off         -0.664    -25.75    +0.160 s  n/a       71     605,725     OPEN, pending matches
 F5     03223c3    sign-off         -0.661    -26.41    n/a       n/a       n/a    n/a         hold margin, not taken
+T8     1643ef2    global route     -0.095    -0.3      +0.015    0         n/a    n/a         macro pins balanced
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
@@ -73,5 +74,5 @@ The records below give cause, fix and figures of each run.
 * R1 First clock tree and global route, with R2 to R12 (detailed route and ECO)
 * F1 First whole sign-off run
 * F2 Sign-off runs from a clean checkout (F2, F3, F3b, F3c); trials T1 to
-  T7 are in the route record, sections 15 to 19
+  T8 are in the route record, sections 15 to 20
 * F4 Sign-off run with the port register window (F4, F4b, F5)
