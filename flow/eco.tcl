@@ -23,12 +23,22 @@ proc report_extracted {label} {
 foreach corner $corners {
     read_spef -corner $corner $build/route.spef
 }
+# The port budgets count from the register nearest the clock's mean arrival,
+# which the constraints choose when they are read. Read before the
+# parasitics, they chose it on unloaded wires; in run F5 the stage then read
+# the hold of pk_data[66] at +0.116 ns and sign-off at -0.008 ns. They are
+# read again on the extracted parasitics.
+read_sdc constraints/bsu_func.sdc
+time_test_controls
+tighten_input_hold
+set_propagated_clock [all_clocks]
 report_extracted "routed"
 
 # Sign-off extracts with its own rules, a few tens of picoseconds apart. In
 # run F4 it read hold at ff 62 ps lower than this session on one input path
 # (pk_data[66]); a hold margin of 0.12 ns (run F5) left that path as it was
-# and raised the router's markers from 328 to 445, so the margin stays.
+# and raised the router's markers from 328 to 445, so the margin stays, and
+# the input paths take the 0.1 ns of tighten_input_hold (flow/session.tcl).
 set setup_margin 0.05
 set hold_margin  0.05
 if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin} {
