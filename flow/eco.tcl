@@ -136,12 +136,15 @@ connect_supplies
 # ------------------------------------------------------------------------------
 
 # The routed database may still hold markers of the detailed-routing stage,
-# which these passes keep working on. A pass over the whole block takes a
-# few minutes, so their number is bounded, and the markers left are counted.
+# which these passes keep working on. In run F4 the stage's 9 passes took
+# 12 minutes and were still taking markers out when they stopped (402, 345,
+# 328 in the last three, 1 to 2 minutes each), so up to 25 passes run now;
+# the router stops early with no marker left, and the markers left are
+# counted.
 # Antenna rounds are off: in run R11 each round of diodes moved cells and
 # rerouted whole nets, and took the markers from 1,052 to 2,362 in two
 # rounds of 50 minutes each. The violations left are counted below.
-set route_options [list -output_drc $build/eco_drc.rpt -droute_end_iter 8 -verbose 1]
+set route_options [list -output_drc $build/eco_drc.rpt -droute_end_iter 24 -verbose 1]
 detailed_route {*}$route_options
 set antenna_rounds 0
 set rounds 0
