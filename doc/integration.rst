@@ -88,12 +88,13 @@ files are equal. The SRAM has a typical view only, so its arcs are the same in
 every model and are estimates. The SDC files source ``/opt/signoff/sdc.tcl``
 for the port budgets, which count from the mean clock arrival.
 
-The views were last written from the routed block of run F4 (a clean
-``make signoff`` of commit aa97ed3, resumed at its ECO stage with the fix
-of 3efb24b), which is not signed off: its routing keeps shorts in the
-central channel and its setup misses (run record F4). Setup and hold slack
-of the block in those views' own sessions: -0.250 ns and +0.115 ns at
-ss_100C_1v60, +2.162 ns and +0.039 ns at tt_025C_1v80, +2.828 ns and +0.009
-ns at ff_n40C_1v95. In F4 the port registers of ``clk`` stand within
-0.381 ns of the clock's mean arrival at ss, so a top can time the port
-budgets against the mean. They serve a first top-level floorplan and timing budget only.
+The views were last written from the routed block of run F6 (a clean
+``make signoff`` of commit 1643ef2, with the ECO stage of 9a41318), which is
+not signed off: its setup misses at the slow corner, and slew, capacitance
+and antenna misses remain (run record F6); its routing, LVS and DRC are
+clean. Setup and hold slack of the block in those views' own sessions:
+-0.260 ns and +0.282 ns at ss_100C_1v60, +2.143 ns and +0.110 ns at
+tt_025C_1v80, +2.811 ns and +0.049 ns at ff_n40C_1v95. In F6 the port
+registers of ``clk`` stand within 0.469 ns of the clock's mean arrival at
+ss and its macros' clock pins within 0.292 ns of it, so a top can time the
+port budgets against the mean. They serve a first top-level floorplan and timing budget only.

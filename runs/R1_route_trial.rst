@@ -615,3 +615,29 @@ registers' mean`` with 0.007/1.594 ns at ss, 0.003/0.910 ns at tt and
 run F6 builds from a clean checkout; T8 ran it without that commit's other
 change (0.1 ns less minimum input delay on the core data inputs in the
 flow), at 8 threads.
+
+21 An antenna round on the converged routing (trial T9)
+========================================================
+
+Run F6's ECO stage let the detailed router run to convergence (0 markers in
+22 passes), but left 349 nets over the antenna rule, since no antenna round
+followed. In run R11 two rounds on a routing that still held 1,052 markers
+took it to 2,362 markers. T9 asks whether a round is safe on converged
+routing: on a copy of F6's repaired database, in a session of its own at 4
+threads, one ``repair_antennas`` iteration with a ratio margin of 10, then
+``detailed_route`` with up to 25 passes.
+
+==================================  ==================
+Figure                              T9 on F6's block
+==================================  ==================
+Antenna nets before                 349
+Diodes inserted                     613
+Router markers after its passes     0 in 17 passes (8,984
+                                    after the first)
+Antenna nets after                  25
+Time, 4 threads                     43 min
+==================================  ==================
+
+Timing after the round was not read in the trial. The round is in the ECO
+stage from commit 4400d9e (up to two rounds), on a branch of its own until
+a sign-off run has read it on a whole layout.

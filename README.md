@@ -10,8 +10,8 @@ with a flag word for every return. It is one flat sky130hd block with seven
 
 ![Routed block](runs/route.png)
 
-The picture is the routed block of run F4 (commit aa97ed3 with the ECO fix
-of 3efb24b), drawn from its GDS by `scripts/gds_picture.py` (the script of
+The picture is the routed block of run F6 (commit 1643ef2, ECO stage of
+9a41318), drawn from its GDS by `scripts/gds_picture.py` (the script of
 `make picture-routed`): the seven SRAMs dark, the met5 supply straps across
 the block, and the signal wiring of the central channel, where the engine
 and the list banks stand, between the two macro rows. The placed block of
@@ -22,72 +22,68 @@ run R7, with the registers coloured by unit, is in `runs/place.png`.
 The targets are the specification's. Every figure names its run (records in
 `runs/`) and the commit it came from. The block is **not signed off**.
 `make signoff` has run from a clean checkout to GDS and through
-`signoff run signoff/bsu.toml` in both modes (runs F2 and F3, record
-`runs/F2_signoff.rst`, and F4, record `runs/F4_signoff.rst`). F4 carries the
-clock tree with copies of the port-path clock gates and the port register
-window: every port register of `clk` now lies within sign-off's window
-around the clock's mean (0.381 ns at most, from 2.710 ns in F3), and the
-`scan_en` tree meets shift setup (+4.83 ns, from -1.65 ns). F4 stopped once
-in its ECO stage (`GRT-0116`) and was resumed in the same clone with the
-fix of 3efb24b. Its verdict was SIGNOFF FAIL only because two pending rows
-no longer matched a miss and an 8 ps hold miss at ff had no row; commit
-03223c3 brings the pending list to F4's report, and sign-off run again on
-the same layout with it (F4b, figures in `runs/signoff.csv`) gave SIGNOFF
-OPEN: 23 checks passed, none failed outside the pending list. What still misses: setup in
-func by 0.66 ns at the slow corner, the 8 ps of hold at ff, one clock pin's
-slew, electrical slew and capacitance, antennas, and the routing markers and
-shorts of the central channel; every miss is listed with its figure in
-`signoff/pending`. The block is flat, so sign-off timing is already flat
-timing.
+`signoff run signoff/bsu.toml` in both modes four times (F2 and F3, record
+`runs/F2_signoff.rst`; F4, `runs/F4_signoff.rst`; F6, `runs/F6_signoff.rst`).
+F6 adds the macro balance step to the clock tree: the macros' clock pins
+now stand -0.29 to +0.20 ns from the registers' mean at ss (F4: up to
++1.59 ns), and the clock skew of `clk` fell from 2.279 to 1.685 ns at ss.
+Its ECO stage reads the constraints again on extracted parasitics and lets
+the detailed router run to convergence: F6's routing, LVS and kit-deck DRC
+are clean, and hold is met at every corner. Its verdict was SIGNOFF FAIL
+only because six pending rows no longer matched a miss; commit be39f2b
+brings the list to F6's report, and sign-off run again on the same layout
+with it (F6b, figures in `runs/signoff.csv`) gave SIGNOFF OPEN: 26 checks
+passed, none failed outside the pending list. What still misses: setup in func by 0.67 ns at the slow corner, one
+clock pin's slew at tt, electrical slew and capacitance, and 349 antenna
+nets; every miss is listed with its figure in `signoff/pending`. The block
+is flat, so sign-off timing is already flat timing.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, func, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | -0.664 ns at ss_100C_1v60, 88 of 11,535 endpoints, TNS -25.75 ns (-0.250 ns, TNS -2.1 ns, on the flow's extraction); +2.129 ns at tt, +2.869 ns at ff | F4, aa97ed3 |
-| Hold, func, all corners, 0.05 ns uncertainty | slack >= 0 | +0.160 ns (ss), +0.045 ns (tt), -0.008 ns (ff, 2 endpoints from `pk_data[66]`) | F4, aa97ed3 |
-| Shift mode, 50 ns | slack >= 0 | setup +4.831 ns at ss; hold +0.160 / +0.045 / -0.008 ns (ss / tt / ff, the func path) | F4, aa97ed3 |
-| Clock-pin slew at tt_025C_1v80 | <= 0.15 ns | 200.8 ps worst, 1 of 5,508 pins over | F4, aa97ed3 |
-| Port registers around the mean arrival of `clk` | within 0.5 ns (func), 1.5 ns (shift) | func 0.381 / 0.185 / 0.122 ns at ss / tt / ff, shift 0.877 / 0.467 / 0.305 ns, none over (F3: 2.710 ns, 326 of 440 over at ss) | F4, aa97ed3 |
-| Clock skew and insertion of `clk`, func, ss / tt / ff | none set | 2.279 ns, 5.80 to 8.08 ns / 1.288 ns, 3.34 to 4.63 ns / 0.879 ns, 2.31 to 3.19 ns (`make clock-report`; shift the same) | F4, aa97ed3 |
-| Macro clock pins against the registers' mean of `clk` | balanced (plan) | 0.945 ns late at ss, 0.544 ns at tt, 0.373 ns at ff (clock report, offset) | F4, aa97ed3 |
-| Clock skew and insertion of `ring_clk`, func, ss / tt / ff | none set | 0.071 ns, 1.06 to 1.13 ns / 0.048 ns, 0.61 to 0.66 ns / 0.038 ns, 0.42 to 0.46 ns | F4, aa97ed3 |
-| Slew, capacitance, fanout (Liberty and SDC) | none over | 7,361 pins over slew and 14 over capacitance at ss; port buffers on every input | F4, aa97ed3 |
-| Density near engine and ring node (change provision) | <= 60% in 100 um windows | 49.0% and 27.1% on the repaired database (`make check-density-routed`) | F4, aa97ed3 |
-| Throughput `bench_tile_cycles` | <= 13,000 | 3,526 | F4, aa97ed3 |
+| Setup, func, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | -0.670 ns at ss_100C_1v60, 89 of 11,535 endpoints, TNS -25.49 ns (-0.260 ns, TNS -2.6 ns, on the flow's extraction); +2.126 ns at tt, +2.871 ns at ff | F6, 1643ef2 |
+| Hold, func, all corners, 0.05 ns uncertainty | slack >= 0 | +0.291 ns (ss), +0.128 ns (tt), +0.049 ns (ff) | F6, 1643ef2 |
+| Shift mode, 50 ns | slack >= 0 | setup +5.008 ns at ss; hold +0.248 / +0.091 / +0.014 ns (ss / tt / ff) | F6, 1643ef2 |
+| Clock-pin slew at tt_025C_1v80 | <= 0.15 ns | 195.9 ps worst, 1 of 5,508 pins over | F6, 1643ef2 |
+| Port registers around the mean arrival of `clk` | within 0.5 ns (func), 1.5 ns (shift) | func 0.469 / 0.252 / 0.164 ns at ss / tt / ff, shift 1.003 / 0.531 / 0.336 ns, none over (F3: 2.710 ns, 326 of 440 over at ss) | F6, 1643ef2 |
+| Macro clock pins against the registers' mean of `clk` | balanced: each within 0.5 ns (specification, section 12.6) | -0.292 to +0.195 ns at ss, -0.157 to +0.140 ns at tt, -0.103 to +0.097 ns at ff; mean -0.050 / -0.023 / -0.022 ns (clock report; F4 +0.945 ns mean at ss) | F6, 1643ef2 |
+| Clock skew and insertion of `clk`, func, ss / tt / ff | none set | 1.685 ns, 5.84 to 7.53 ns / 0.931 ns, 3.35 to 4.28 ns / 0.614 ns, 2.32 to 2.93 ns (`make clock-report`; shift the same) | F6, 1643ef2 |
+| Clock skew and insertion of `ring_clk`, func, ss / tt / ff | none set | 0.088 ns, 1.05 to 1.14 ns / 0.058 ns, 0.61 to 0.66 ns / 0.045 ns, 0.42 to 0.47 ns | F6, 1643ef2 |
+| Slew, capacitance, fanout (Liberty and SDC) | none over | 6,752 pins over slew and 14 over capacitance at ss; port buffers on every input | F6, 1643ef2 |
+| Density near engine and ring node (change provision) | <= 60% in 100 um windows | 50.5% and 26.1% on the repaired database (`make check-density-routed`) | F6, 1643ef2 |
+| Throughput `bench_tile_cycles` | <= 13,000 | 3,526 | F6, 1643ef2 |
 | Cells at first synthesis | about 36,000 | 38,959 at `LIST_DEPTH` 64 | S1, 41dbf20 |
 | Cells at RTL freeze | about 36,000 | 43,230 at `LIST_DEPTH` 64 | P4, 359dab2 |
-| Outline | 3:2 at 46% starting utilization | 2754.32 x 1836.21 um, 46.06% starting, 53.37% after routing (no fill) | F4, aa97ed3 |
-| Testbench on RTL | BENCH PASS in every run | 16 of 16 items | F4, aa97ed3 |
-| Gate-level runs, synthesized and final netlists | every run passes | 24 of 24 | F4, aa97ed3 |
-| Coverage | 90% lines and branches | 99.65% lines, 98.65% branches, no exclusion | `signoff --only coverage`, RTL of 28a29c0; passes in F4 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | B1, c355d3e; passes in F4 |
-| Equivalence, final netlist to synthesized and to RTL | proved | equiv 6 of 6, rtl 7 of 7 (13 of 17,108 points by 20,000 random cycles) | F4, aa97ed3 |
-| Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact on the final netlist | `make scan-shift-final`, F4, aa97ed3 |
-| Global route overflow | 0 | 0 | F4, aa97ed3 |
-| Routing (router's checker, sign-off) | no marker, open or short | 314 markers and 100 shorts, in the central channel (440 and 141 in F3) | F4, aa97ed3 |
-| Antennas | none | 296 nets (no antenna round after the detailed route) | F4, aa97ed3 |
-| LVS | clean | 37 shorts (the routing shorts; SRAMs are black boxes) | F4, aa97ed3 |
-| DRC (kit deck) | clean | 71 markers (m1.2 51, m2.2 16, m1.1 2, m1.7 2), at the routing markers | F4, aa97ed3 |
-| Static IR drop at the workload's power (78.8 mW, an estimate: SRAM power is Liberty's only) | 3% per rail | 0.21% on VDD and on VSS | F4, aa97ed3 |
+| Outline | 3:2 at 46% starting utilization | 2754.32 x 1836.21 um, 46.06% starting, 53.27% after routing (no fill) | F6, 1643ef2 |
+| Testbench on RTL | BENCH PASS in every run | 16 of 16 items | F6, 1643ef2 |
+| Gate-level runs, synthesized and final netlists | every run passes | 24 of 24 | F6, 1643ef2 |
+| Coverage | 90% lines and branches | 99.65% lines, 98.65% branches, no exclusion | `signoff --only coverage`, RTL of 28a29c0; passes in F6 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | B1, c355d3e; passes in F6 |
+| Equivalence, final netlist to synthesized and to RTL | proved | passes (13 of 17,108 points by 20,000 random cycles) | F6, 1643ef2 |
+| Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact on the final netlist | `make scan-shift-final`, F6, 1643ef2 |
+| Global route overflow | 0 | 0 | F6, 1643ef2 |
+| Routing (router's checker, sign-off) | no marker, open or short | 0 markers, 0 opens, 0 shorts (F4: 314 markers, 100 shorts) | F6, 9a41318 |
+| Antennas | none | 349 nets (no antenna round after the detailed route) | F6, 9a41318 |
+| LVS | clean | clean: 437,366 instances, 61,473 nets, 194 ports (SRAMs are black boxes) | F6, 9a41318 |
+| DRC (kit deck) | clean | 0 markers of 236 rules | F6, 9a41318 |
+| Static IR drop at the workload's power (78.0 mW, an estimate: SRAM power is Liberty's only) | 3% per rail | 0.20% on VDD and on VSS | F6, 1643ef2 |
 | ECO revision | all of the above | not started | |
 
 Open items, beside the rows above that miss:
 
-- The macros' clock pins stand 0.945 ns after the registers' mean at ss.
-  Adding them to the port window (trial T7, route record section 19) left
-  three of the 14 pins above the bound, since the delay buffers above them
-  also feed early port units; they want a branch of their own.
-- Routing congestion in the central channel is the root of most misses:
-  setup paths from the list banks to the engine, router markers and shorts,
-  LVS shorts and DRC markers all stand there. Clock nets have no routing
-  priority or wider rule yet.
+- Setup in func at ss misses by 0.67 ns on paths from the list banks to the
+  engine. The launching register's clock arrives 1.76 ns after the capturing
+  one's (the list bank's gated tree is deep and the engine's early), and the
+  ECO's setup repair sizes cells only: buffer removal crashed it and
+  buffering stopped on `RSZ-0074` (R12). The flow's extraction reads
+  -0.260 ns where sign-off reads -0.670 ns.
+- Routing congestion in the central channel remains: slew and capacitance
+  misses come from nets that global routing takes far round it, and the
+  antenna diodes on them. Clock nets have no routing priority or wider rule.
 - No antenna round follows the detailed route (in R11 the rounds made the
-  routing worse), so 296 nets break the antenna rule.
-- Hold at ff on `pk_data[66]` reads +0.054 ns in the ECO and -0.008 ns at
-  sign-off. A hold margin of 0.12 ns in the ECO (run F5) did not move that
-  path and raised the router's markers from 328 to 445, so the margin
-  stayed at 0.05 ns; the cause is not yet read.
-- The ECO's setup repair sizes cells only: buffer removal crashed it and
-  buffering stopped on `RSZ-0074` (R12).
+  routing worse), so 349 nets break the antenna rule. A trial of one round
+  after F6's ECO is in the route record.
+- The port register window has 31 ps left in func at ss (0.469 ns against
+  0.5 ns).
 - The SRAM timing views are typical only, so paths through the SRAMs are
   estimates, and the SRAMs' power is Liberty's only, so power and IR drop
   are estimates too.
@@ -116,7 +112,8 @@ density checks, the port-trace comparison and the hand-off views, and
 counts the steps that fail. From a clean checkout it took 2 h 26 min at 8
 threads (run F3), 65 minutes of it in detailed routing and about 30 in
 sign-off; run F4 took 2 h 24 min in two parts (60 minutes of detailed
-routing, 24 of sign-off).
+routing, 24 of sign-off), and run F6 2 h 38 min (56 minutes of detailed
+routing, 36 of ECO with its router passes, 22 of sign-off).
 
 | Target | What it does |
 |---|---|
