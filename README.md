@@ -58,7 +58,7 @@ is flat, so sign-off timing is already flat timing.
 | Gate-level runs, synthesized and final netlists | every run passes | 24 of 24 | F6, 1643ef2 |
 | Coverage | 90% lines and branches | 99.65% lines, 98.65% branches, no exclusion | `signoff --only coverage`, RTL of 28a29c0; passes in F6 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | B1, c355d3e; passes in F6 |
-| Equivalence, final netlist to synthesized and to RTL | proved | passes (13 of 17,108 points by 20,000 random cycles) | F6, 1643ef2 |
+| Equivalence, final netlist to synthesized and to RTL | proved | equiv 6 of 6, rtl 7 of 7 (13 of 17,108 points by 20,000 random cycles) | F6, 1643ef2 |
 | Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact on the final netlist | `make scan-shift-final`, F6, 1643ef2 |
 | Global route overflow | 0 | 0 | F6, 1643ef2 |
 | Routing (router's checker, sign-off) | no marker, open or short | 0 markers, 0 opens, 0 shorts (F4: 314 markers, 100 shorts) | F6, 9a41318 |
