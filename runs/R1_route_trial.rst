@@ -638,6 +638,5 @@ Antenna nets after                  25
 Time, 4 threads                     43 min
 ==================================  ==================
 
-Timing after the round was not read in the trial. The round is in the ECO
-stage from commit 4400d9e (up to two rounds), on a branch of its own until
-a sign-off run has read it on a whole layout.
+Timing after the round was not read in the trial. The round is not in the
+flow of this record's commit: it waits for a sign-off run on a whole layout.

@@ -80,8 +80,10 @@ Open items, beside the rows above that miss:
   misses come from nets that global routing takes far round it, and the
   antenna diodes on them. Clock nets have no routing priority or wider rule.
 - No antenna round follows the detailed route (in R11 the rounds made the
-  routing worse), so 349 nets break the antenna rule. A trial of one round
-  after F6's ECO is in the route record.
+  routing worse), so 349 nets break the antenna rule. On F6's converged
+  routing, trial T9 ran one round: 25 antenna nets were left and the router
+  came back to 0 markers (route record, section 21); the round is not yet
+  in the flow.
 - The port register window has 31 ps left in func at ss (0.469 ns against
   0.5 ns).
 - The SRAM timing views are typical only, so paths through the SRAMs are
