@@ -616,8 +616,8 @@ run F6 builds from a clean checkout; T8 ran it without that commit's other
 change (0.1 ns less minimum input delay on the core data inputs in the
 flow), at 8 threads.
 
-21 An antenna round on the converged routing (trial T9)
-========================================================
+21 Antenna rounds on the converged routing (trials T9, T10)
+===========================================================
 
 Run F6's ECO stage let the detailed router run to convergence (0 markers in
 22 passes), but left 349 nets over the antenna rule, since no antenna round
@@ -638,5 +638,31 @@ Antenna nets after                  25
 Time, 4 threads                     43 min
 ==================================  ==================
 
-Timing after the round was not read in the trial. The round is not in the
-flow of this record's commit: it waits for a sign-off run on a whole layout.
+Timing after the round was not read in the trial.
+
+Trial T10 then ran the whole ECO stage with up to two such rounds (ratio
+margin 10, one iteration each, each followed by up to 25 router passes) on
+F6's routed block, in a checkout of its own at 8 threads; the stage before
+the rounds was F6's, figure for figure. The router's passes depend on the
+thread count: the first round's first pass left 20,897 markers (T9 at 4
+threads: 8,984).
+
+==================================  ==================
+Figure                              T10 (ECO stage)
+==================================  ==================
+Diodes, first and second round      613, 95
+Markers after the first round       1 (25 passes)
+Markers after the second round      1 (25 passes)
+Antenna nets after                  6 (F6: 349)
+Setup (TNS) / hold after repair     -0.244 (-2.1)
+                                    / +0.049
+Stage time                          2 h 8 min (F6:
+                                    36 min)
+==================================  ==================
+
+Setup and hold are the stage's own, on its extraction after the rounds
+(F6's stage: -0.260 ns, +0.049 ns). T10 was stopped after its ECO stage,
+before fill and sign-off, for want of time in the session. The rounds are
+not in the flow of this record's commit: they wait for a sign-off run on a
+whole layout, and the stage time wants a look (the rounds took about 90 of
+its minutes).

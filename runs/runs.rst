@@ -64,6 +64,7 @@ F6     9a41318    ECO              -0.260    -2.6      +0.049    n/a       0    
 F6     9a41318    sign-off         -0.670    -25.49    +0.248 s  n/a       0      600,597     macros balanced, FAIL
 F6b    be39f2b    sign-off         -0.670    -25.49    +0.248 s  n/a       0      600,597     pending matches
 T9     be39f2b    antenna round    n/a       n/a       n/a       n/a       0      n/a         349 to 25 antenna nets
+T10    be39f2b    ECO              -0.244    -2.1      +0.049    n/a       1      n/a         two rounds, 6 antenna nets
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
@@ -79,6 +80,6 @@ The records below give cause, fix and figures of each run.
 * R1 First clock tree and global route, with R2 to R12 (detailed route and ECO)
 * F1 First whole sign-off run
 * F2 Sign-off runs from a clean checkout (F2, F3, F3b, F3c); trials T1 to
-  T9 are in the route record, sections 15 to 21
+  T10 are in the route record, sections 15 to 21
 * F4 Sign-off run with the port register window (F4, F4b, F5)
 * F6 Sign-off run with the macro clock pins balanced (F6, F6b)

@@ -82,8 +82,10 @@ Open items, beside the rows above that miss:
 - No antenna round follows the detailed route (in R11 the rounds made the
   routing worse), so 349 nets break the antenna rule. On F6's converged
   routing, trial T9 ran one round: 25 antenna nets were left and the router
-  came back to 0 markers (route record, section 21); the round is not yet
-  in the flow.
+  came back to 0 markers; trial T10 ran the ECO stage with two rounds: 6
+  antenna nets and 1 router marker were left, setup and hold as in F6, but
+  the stage took 2 h 8 min (route record, section 21). The rounds are not
+  yet in the flow: no sign-off run has read them.
 - The port register window has 31 ps left in func at ss (0.469 ns against
   0.5 ns).
 - The SRAM timing views are typical only, so paths through the SRAMs are
