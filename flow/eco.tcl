@@ -56,6 +56,13 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# A net that the repair creates has no parasitics in this session, so a new
+# buffer is sized for a load without wire. In run F8b 17 of the repair's 44
+# buffers were clkbuf_1 or clkbuf_2, and 14 of them drove their routed nets
+# above 0.5 ns of slew (wire37589 on the worst path: 1.03 ns, 0.89 ns of
+# delay), so the two weakest sizes of each buffer are kept out here.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+
 # Slew and capacitance are repaired on the extracted parasitics. The
 # estimator warns that it has no placement estimate for these nets
 # (EST-0027); the repair still reads the extracted values.
