@@ -194,15 +194,20 @@ proc count_markers {report} {
     return $markers
 }
 
-# The routed block is written before the antenna round. In run F8 the round
-# inserted 921 diodes and the router then refused the incremental guides as
-# congested (DRT-0352), which ended the session with nothing written. A
-# round that stops now leaves the block as it was before it.
+# The routed block is written before each antenna round. In run F8 the
+# round inserted 921 diodes and the router then refused the incremental
+# guides as congested (DRT-0352), which ended the session with nothing
+# written. A round that stops now leaves the block as it was before it.
+# In run F8b one round took 370 antenna nets to 29 and the router from 12,495
+# markers back to 0 in 17 passes (45 minutes at 4 threads), and a second
+# round on that block took them to 10 in 13 minutes with no marker left. The
+# second round runs only on a routing without markers.
 write_db $build/eco.odb
 set markers  [count_markers $build/eco_drc.rpt]
 set antennas [check_antennas -report_file $build/eco_antennas.rpt]
 set rounds   0
-if {$antennas > 0} {
+set antenna_rounds 2
+while {$antennas > 0 && $rounds < $antenna_rounds && ($rounds == 0 || $markers == 0)} {
     set saved_report [file exists $build/eco_drc.rpt]
     if {$saved_report} {
         file copy -force $build/eco_drc.rpt $build/eco_drc_before_antennas.rpt
@@ -217,13 +222,14 @@ if {$antennas > 0} {
         if {$saved_report} {
             file copy -force $build/eco_drc_before_antennas.rpt $build/eco_drc.rpt
         }
-    } else {
-        connect_supplies
-        write_db $build/eco.odb
-        set markers  [count_markers $build/eco_drc.rpt]
-        set antennas [check_antennas -report_file $build/eco_antennas.rpt]
-        set rounds   1
+        break
     }
+    connect_supplies
+    write_db $build/eco.odb
+    set markers  [count_markers $build/eco_drc.rpt]
+    set antennas [check_antennas -report_file $build/eco_antennas.rpt]
+    incr rounds
+    puts "eco: antenna round $rounds, $markers routing violations, $antennas antenna violations"
 }
 
 # ------------------------------------------------------------------------------
