@@ -299,3 +299,74 @@ from the stages: synthesis 1.5 min, placement 16 min, tree 4 min (3 threads,
 T17), global routing 31 min (3 threads, T17), detailed routing 78 min, ECO
 stage 56 min without its antenna round, finishing stage 8 min, sign-off
 17 min and the own steps about 15 min, about 3 h 50 min in all.
+
+13 Run F8b to sign-off
+======================
+
+F8b's antenna round ran in a session of its own on the block that its ECO
+stage had written before the round, with the commands of the stage at
+d5a236a and 4 threads. The round found 370 antenna nets, inserted 779
+diodes, and the router took the block from 12,495 markers to 0 in 17 passes
+(45 minutes). 29 nets were left. The finishing stage, the GDS and sign-off
+then ran as ``make signoff`` runs them.
+
+Trial T18 ran a second round on that block: 127 diodes, 13 minutes, 0
+markers, and 10 antenna nets left. A third took 62 more diodes. The ECO
+stage now runs the second round when the first leaves no marker (1851d51).
+The nets that are left end at SRAM address pins on met4
+(``u_tile1_slot1.u_macro/addr0[7]``: ratio 17,690 against 9,407), where the
+LEF's gate area of 0.06 um2 a pin asks for more than one diode.
+
+Sign-off on F8b's final database gave SIGNOFF OPEN with 25 checks passed
+and antenna, slack, clocks and electrical open. The table below gives its
+figures beside F8's.
+
+==========================  ==========================  ==========================
+Figure                      F8                          F8b
+==========================  ==========================  ==========================
+Setup, func, ss             -6.454 ns, 614 endpoints,   -0.990 ns, 370 endpoints,
+                            TNS -226.2 ns               TNS -89.6 ns
+Hold, worst                 +0.081 ns (shift, ff)       +0.080 ns
+Antenna nets                401                         29
+Slew, pins over at ss       2,331                       1,428 (1,546 by class)
+Capacitance, pins at ss     25                          7
+Clock-pin slew, tt          175.4 ps on 2 pins          175.3 ps on 2 pins
+Routing, DRC, LVS           pass                        pass
+Utilization after routing   54.39%                      54.43%
+==========================  ==========================  ==========================
+
+The worst path of F8b runs from ``g_bank[0].u_cand_list.live[8]`` to
+``u_halo_engine.cand_amplitude[12]`` through 40 stages. One of them is a
+buffer that the ECO stage's electrical repair added:
+
+.. code-block:: text
+
+   1    0.056    1.033    0.894   14.439 ^ wire37589/X (sky130_fd_sc_hd__clkbuf_1)
+
+The repair sizes a new buffer before its net has parasitics, so it chose a
+``clkbuf_1`` for a routed load of 56 fF. 17 of its 44 new buffers were
+``clkbuf_1`` or ``clkbuf_2``, and 14 of them drove their nets above 0.5 ns.
+The ECO stage now keeps the two weakest sizes of each buffer out of its
+repair (e4cb166). The path also launches 0.354 ns after its capture
+register's clock (3.596 ns against 3.242 ns), and carries 14 buffers of
+placement and repair, about 4.5 ns in all. The 12 next endpoints are clock
+gate enables of ``g_bank[1].u_cand_list`` at -0.5 ns, on the same priority
+chain over the list's live bits.
+
+``scripts/electrical_classes.tcl`` sorts F8b's slew misses at ss as below.
+
+================  ==========================================
+Class, ss slew    F8b nets (pins, detoured nets)
+================  ==========================================
+Scan or reset     108 (1,056 pins, 90 detoured)
+Antenna diode     26 (224 pins, 15 detoured)
+Detoured          14 (28 pins)
+Long              10 (39 pins)
+Other             24 (50 pins)
+SRAM pins         128 (address pins of the macros)
+Clock             1 (21 pins)
+Total             311 (1,546 pins)
+================  ==========================================
+
+Four of the seven capacitance misses are scan or reset nets that detour
+(``wire33333``, 672 fF at ss), and three are the weak buffers above.
