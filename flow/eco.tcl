@@ -232,6 +232,87 @@ while {$antennas > 0 && $rounds < $antenna_rounds && ($rounds == 0 || $markers =
     puts "eco: antenna round $rounds, $markers routing violations, $antennas antenna violations"
 }
 
+# Pins whose nets break the rule, with their nets, from an antenna report
+proc antenna_pins {report} {
+    set pins [dict create]
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} { set current_net $net }
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} { set current_pin $pin }
+        if {[string match "*(VIOLATED)*" $line]} { dict set pins $current_pin $current_net }
+    }
+    close $handle
+    return $pins
+}
+
+# A gate pin whose net still breaks the rule after the rounds gets a buffer
+# beside it, so that the piece of net on the gate is a short stub. Three
+# rounds on F8b's block left 10 nets, six of them on SRAM address and select
+# pins, whose gate area of 0.06 um2 no diode makes up for against a met4 wire
+# of some hundred microns. Buffers at the 10 pins took them to 0 with no
+# router marker in 12 minutes at 3 threads (trial T19).
+if {$antennas > 0 && $markers == 0} {
+    foreach report {eco_drc eco_antennas} {
+        if {[file exists $build/$report.rpt]} {
+            file copy -force $build/$report.rpt $build/${report}_before_buffers.rpt
+        }
+    }
+    set before_buffers [list $markers $antennas]
+    if {[catch {
+        set antenna_buffers 0
+        global_route -start_incremental
+        dict for {name net_name} [antenna_pins $build/eco_antennas.rpt] {
+            set load ""
+            foreach pin [get_pins -of_objects [get_nets $net_name]] {
+                if {[string map {\\ {}} [get_full_name $pin]] eq [string map {\\ {}} $name]} { set load $pin }
+            }
+            if {$load eq ""} {
+                puts "eco: antenna pin $name not found on $net_name"
+                continue
+            }
+            set box [[sta::sta_to_db_pin $load] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            insert_buffer -load_pins $load -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+                -buffer_name antenna_buffer_$antenna_buffers -net_name antenna_net_$antenna_buffers
+            incr antenna_buffers
+        }
+        set buffer_locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_buffer_* [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend buffer_locked $inst
+            }
+        }
+        detailed_placement -max_displacement {500 100}
+        foreach inst $buffer_locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+        global_route -end_incremental -allow_congestion
+        connect_supplies
+        detailed_route {*}$route_options
+        set markers  [count_markers $build/eco_drc.rpt]
+        set antennas [check_antennas -report_file $build/eco_antennas.rpt]
+        puts "eco: $antenna_buffers antenna buffers, $markers routing violations, $antennas antenna violations"
+    } message]} {
+        puts "eco: antenna buffers stopped ($message)"
+        set markers -1
+    }
+    if {$markers == 0} {
+        connect_supplies
+        write_db $build/eco.odb
+    } else {
+        puts "eco: the block before the antenna buffers is kept"
+        lassign $before_buffers markers antennas
+        foreach report {eco_drc eco_antennas} {
+            if {[file exists $build/${report}_before_buffers.rpt]} {
+                file copy -force $build/${report}_before_buffers.rpt $build/$report.rpt
+            }
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
