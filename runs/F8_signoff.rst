@@ -313,9 +313,17 @@ then ran as ``make signoff`` runs them.
 Trial T18 ran a second round on that block: 127 diodes, 13 minutes, 0
 markers, and 10 antenna nets left. A third took 62 more diodes. The ECO
 stage now runs the second round when the first leaves no marker (1851d51).
-The nets that are left end at SRAM address pins on met4
-(``u_tile1_slot1.u_macro/addr0[7]``: ratio 17,690 against 9,407), where the
-LEF's gate area of 0.06 um2 a pin asks for more than one diode.
+Six of the 10 nets that are left end at SRAM address or select pins on met4
+or met3 (``u_tile1_slot1.u_macro/addr0[7]``: side-area ratio 17,690 against
+9,407), whose gate area of 0.06 um2 in the run-time LEF no diode makes up
+for. The other four end at buffer and flop inputs on met1, met2 and met4.
+
+Trial T19 put a ``buf_4`` beside each of the 10 gate pins on the block of
+T18, so that the piece of net on the gate is a short stub. The legalizer
+moved the buffers up to 192 um from the pins, out of the macros' keep-outs.
+Incremental routing took 12 minutes at 3 threads and ended with no marker,
+and the flow's antenna check found no net. Sign-off did not run on it. The ECO stage runs this step after its rounds
+when nets are left and the router has no marker (63fe227).
 
 Sign-off on F8b's final database gave SIGNOFF OPEN with 25 checks passed
 and antenna, slack, clocks and electrical open. The table below gives its

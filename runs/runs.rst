@@ -84,6 +84,9 @@ F8     2ab0f7c    ECO              +0.050    0.000     n/a       n/a       0    
 F8     2ab0f7c    sign-off         -6.454    -226.2    +0.395 s  n/a       0      656,458     ECO route detours, OPEN
 F8b    d5a236a    ECO              -0.990    -85.6     +0.090    n/a       1      n/a         router frees wires
 E4     592eca8    ECO patch        -4.926    -12.5     -0.155    2,271     n/a    n/a         on F8, route not ended
+F8b    d5a236a    sign-off         -0.990    -89.58    +0.394 s  n/a       0      658,408     one round, 29 antenna nets
+T18    d5a236a    antenna round    n/a       n/a       n/a       n/a       0      n/a         second round, 10 nets
+T19    1851d51    antenna buffers  n/a       n/a       n/a       n/a       0      n/a         10 pin buffers, 0 nets
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
