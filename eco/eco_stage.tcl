@@ -20,10 +20,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# No layer adjustment: the incremental route of the patch reported the same
-# resources and the same overflow with the flow's (0.20 to 0.10) as without.
-global_route -start_incremental
-
 # ------------------------------------------------------------------------------
 # Patch commands
 # ------------------------------------------------------------------------------
@@ -331,7 +327,7 @@ puts [format "eco_stage: new cells legalized within %.1f um (median %.1f um)" \
     [lindex $moves end] [lindex $moves [expr {[llength $moves] / 2}]]]
 
 # ------------------------------------------------------------------------------
-# Global routing of the patch
+# Repair of the patch
 # ------------------------------------------------------------------------------
 
 # Cells that differ from a snapshot: new, resized or moved
@@ -354,44 +350,10 @@ proc changed_cells {cells} {
     return $changed
 }
 
-# With -end_incremental, -congestion_report_file wrote the report to a file
-# named with the control character 0x05 in the working folder, and not to the
-# file named. The report is written from the router's markers instead.
-proc write_congestion {file} {
-    set category [$::block findMarkerCategory "Global route"]
-    if {$category eq "NULL"} {
-        file delete -force $file
-        return
-    }
-    $category writeTR $file
-}
-
-# The router destroys the old wires of every changed net itself at
-# -end_incremental, and only then gives their tracks back to the grid. Wires
-# destroyed beforehand by odb::dbWire_destroy stayed on the grid as blockages
-# under the new routes, which raised the overflow from 874 edges to 1,403.
-foreach inst [changed_cells $before] {
-    foreach iterm [$inst getITerms] {
-        touch [$iterm getNet]
-    }
-}
-set rerouted [dict size $touched]
-global_route -end_incremental -allow_congestion -verbose
-write_congestion $build/eco_patch_congestion.rpt
-connect_supplies
-
-# ------------------------------------------------------------------------------
-# Repair of the patch
-# ------------------------------------------------------------------------------
-
 proc report_slack {label} {
     puts [format "eco_stage: %s, setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" $label \
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_slack "patch routed"
 
 # The repair reaches only the patch's own nets: those that a new cell drives
 # and only new cells load. Every other net is held with dont-touch, since the
@@ -434,14 +396,34 @@ proc hold_old_cells {hold} {
     }
 }
 
-# The repair runs on placement estimates: on global routes each new buffer
-# starts maze passes of the incremental router in a full channel, and
-# repair_design had not finished its first pass after 13 minutes. It is left
-# out here as well, since its slew repair alone added 74 buffers and took the
-# patch to 423 cells, over the 400 that the ECO may change. A repair that
+# Cells that changed since a snapshot are legalized around the others, which
+# stay
+proc legalize {cells} {
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+            && [[$inst getMaster] getName] ne $::tie_cell} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement -max_displacement {500 100}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+}
+
+# The repair runs on placement estimates, before the patch is routed: on
+# global routes each new buffer starts maze passes of the incremental router,
+# and repair_design had not finished its first pass after 13 minutes. It is
+# left out here as well, since its slew repair alone added 74 buffers and took
+# the patch to 423 cells, over the 400 that the ECO may change. A repair that
 # stops is reported, and the stage goes on with what it has done.
+set_propagated_clock [all_clocks]
 set legalized [snapshot]
-global_route -start_incremental
 estimate_parasitics -placement
 report_slack "placement estimate"
 hold_old_cells 1
@@ -466,51 +448,129 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5}
     puts "eco_stage: hold repair stopped: $message"
 }
 report_slack "after repair_timing"
+legalize $legalized
 
-# Cells that changed since a snapshot are legalized around the others, which
-# stay, and the nets on them are counted as routed again
-proc legalize {cells} {
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-            && [[$inst getMaster] getName] ne $::tie_cell} {
-            $inst setPlacementStatus LOCKED
-        }
+# ------------------------------------------------------------------------------
+# Global routing of the patch
+# ------------------------------------------------------------------------------
+
+# Nets on new, resized and moved cells
+foreach inst [changed_cells $before] {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
     }
-    detailed_placement -max_displacement {500 100}
-    foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    check_placement -verbose
-    set nets [dict create]
-    foreach inst [changed_cells $cells] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] 1
+}
+
+# Run E4 routed the changed nets alone, between the wires of all others, and
+# the base's wires fill every track in the gcells of the new cells: 2,271
+# edges of overflow and patch nets taken millimetres round. Existing signal
+# nets whose guides cross a gcell that holds a changed cell are therefore
+# planned again with the patch. Nets on the block's pins, clock nets and nets
+# on the SRAMs keep their wires.
+set gcell [lindex [[$block getGCellGrid] getGridX] 1]
+set patch_gcells [dict create]
+foreach inst [changed_cells $before] {
+    lassign [centre [$inst getBBox]] x y
+    dict set patch_gcells [expr {$x / $gcell}],[expr {$y / $gcell}] 1
+}
+
+proc crosses_patch {net} {
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        for {set x [expr {[$box xMin] / $::gcell}]} {$x < [$box xMax] / $::gcell} {incr x} {
+            for {set y [expr {[$box yMin] / $::gcell}]} {$y < [$box yMax] / $::gcell} {incr y} {
+                if {[dict exists $::patch_gcells $x,$y]} {
+                    return 1
+                }
             }
         }
     }
-    incr ::rerouted [dict size $nets]
+    return 0
 }
 
-# The router has followed the repair since its -start_incremental above:
-# nets that the repair changed before it would keep the routes of the patch
-# (EST-0026 on 53 of them).
-legalize $legalized
+set planned [dict create]
+dict for {name value} $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set planned $name 1
+    }
+}
+set patch_count [dict size $planned]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [dict exists $planned [$net getName]]
+        || [llength [$net getBTerms]]} continue
+    set macro 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set macro 1
+        }
+    }
+    if {!$macro && [crosses_patch $net]} {
+        dict set planned [$net getName] 1
+    }
+}
+puts "eco_stage: $patch_count changed nets and [expr {[dict size $planned] - $patch_count}] existing nets\
+    through [dict size $patch_gcells] gcells of the patch to route"
+
+# With -end_incremental, -congestion_report_file wrote the report to a file
+# named with the control character 0x05 in the working folder, and not to the
+# file named. The report is written from the router's markers instead.
+proc write_congestion {file} {
+    set category [$::block findMarkerCategory "Global route"]
+    if {$category eq "NULL"} {
+        file delete -force $file
+        return
+    }
+    $category writeTR $file
+}
+
+# The incremental router plans a net again only when its pins differ from
+# those that it read at -start_incremental, and otherwise just deletes its
+# wire. One pin of each net is therefore taken off while the router reads the
+# block and put back once it watches. The router deletes the old wires itself
+# and gives their tracks back to its grid: wires deleted by the script stayed
+# there as blockages (overflow 874 to 1,403 edges in trial E3). A pin cannot
+# leave a dont-touch net (ODB-0372), so the hold is lifted for the swap.
+set loose {}
+foreach name [dict keys $planned] {
+    set net [$block findNet $name]
+    set chosen NULL
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set chosen $iterm
+            if {[$iterm isInputSignal]} break
+        }
+    }
+    if {$chosen eq "NULL"} continue
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $chosen disconnect
+    lappend loose $chosen $net $held
+}
+
+# The planned nets are kept off met1, which is left to the cells' pins. The
+# flow's layer adjustments (0.20 to 0.10) change nothing in an incremental
+# round, and with met1 open to the planned nets the detailed router's first
+# pass left 99,653 markers, 43,656 of them met1 shorts.
+set_routing_layers -signal met2-met4 -clock $clock_layers
+global_route -start_incremental
+foreach {iterm net held} $loose {
+    $iterm connect $net
+    $net setDoNotTouch $held
+}
 global_route -end_incremental -allow_congestion -verbose
-write_congestion $build/eco_repair_congestion.rpt
+write_congestion $build/eco_patch_congestion.rpt
 connect_supplies
 estimate_parasitics -global_routing
-report_slack "repaired"
+report_slack "patch routed"
 
-# In the full channel the router takes some patch nets far round their pins
-# (eco_net_153: a pin box of 148 um, 3.1 mm of route), which the placement
-# estimates do not see. The new cells are therefore sized once more on the
-# global routes, with the same nets and cells held.
+# ------------------------------------------------------------------------------
+# Sizing on routes
+# ------------------------------------------------------------------------------
+
+# The new cells are sized once more on the global routes, with the same nets
+# and cells held, since the routes of some patch nets are longer than the
+# placement estimates assume.
 set routed [snapshot]
 global_route -start_incremental
 hold_old_cells 1
@@ -525,8 +585,14 @@ foreach net $held_nets {
 legalize $routed
 global_route -end_incremental -allow_congestion -verbose
 connect_supplies
+write_congestion $build/eco_repair_congestion.rpt
 estimate_parasitics -global_routing
 report_slack "sized on routes"
+
+# The layers go back only after the estimate. Set back before it, they gave
+# the estimate of a session that reads the stored guides, with 3 ns more on
+# the nand2_1 that drives u_halo_engine.scale[12] (0.123 pF).
+set_routing_layers -signal $signal_layers -clock $clock_layers
 write_db $build/groute.odb
 
 # ------------------------------------------------------------------------------
@@ -546,4 +612,4 @@ foreach inst [changed_cells $before] {
     }
 }
 puts "eco_stage: [dict get $counts added] cells added, [dict get $counts resized] resized,\
-    [dict get $counts moved] moved, [llength $swept] removed, $rerouted nets routed again"
+    [dict get $counts moved] moved, [llength $swept] removed, [dict size $planned] nets routed again"
