@@ -109,8 +109,8 @@ Check                       What it shows                                      D
 ``make flow-timing``        The flow's extracted setup, TNS and hold in each   Missing parasitics of a corner
                             mode at each flow corner, each mode in a session   (``SPEF_PREFIX`` of no file),
                             of its own with its own constraints                run once by hand
-``scripts/electrical_       Sorts sign-off's slew and capacitance misses into  A report line that does not
-classes.tcl``               classes by net (SRAM, clock, scan or reset,        parse and a pin that is not in
+Electrical classes          Sorts sign-off's slew and capacitance misses into  A report line that does not
+(``electrical_classes``)    classes by net (SRAM, clock, scan or reset,        parse and a pin that is not in
                             antenna diodes, detoured, long, other)             the database, run once by hand
 ==========================  =================================================  ==============================
 

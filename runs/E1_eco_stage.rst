@@ -3,9 +3,9 @@
 .. First functional ECO stage on a routed base
 .. ==========================================================================
 
-=========================================
+===========================================
 E1 First functional ECO stage on F6's block
-=========================================
+===========================================
 
 1 Method
 ========

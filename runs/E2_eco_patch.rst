@@ -194,3 +194,65 @@ Detailed route                           22,188, 12,747, 12,057, 10,325, 8,850,
 The floor path is about 20 ns better than on F6's block, but it still
 misses, and the detailed route starts from more markers than E3's. Neither
 the route's end, nor sign-off of the changed revision, ran.
+
+6 Existing nets planned again with the patch (run E5)
+======================================================
+
+E4's overflow sits in the gcells of the new cells, where the routes of the
+base revision leave no track (``capacity:0 usage:1`` in the congestion
+markers around x 1,580 to 1,690 um, y 1,020 to 1,130 um), so the router took
+patch nets round the engine. Run E5, on F8's final database at 4 threads,
+gives the router those tracks back. The existing signal nets whose guides
+cross a gcell that holds a changed cell are planned again with the patch.
+Nets on the block's pins, clock nets and nets on the SRAMs keep their wires.
+The incremental router plans a net again only when its pins differ from
+those it read at ``-start_incremental``, so one pin of each such net comes
+off before that command and goes back after it. A pin taken off and put back
+inside the incremental window left the net with no wire in one trial (17,902
+nets unrouted while the overflow read 0). The repair on placement estimates
+now runs before any routing, which saves one incremental round.
+
+The trials below were judged at global route, with met1 to met4 open unless
+noted.
+
+===================================  ======  ========  =======  =================
+Existing nets planned again          Gcells  Overflow  Patch    Setup / hold on
+                                                       wire um  routes (ns)
+===================================  ======  ========  =======  =================
+None (E4)                            n/a     2,271     271,515  -40.56 / -0.130
+Gcells with two changed cells: 736   37      8         170,768  -8.03 / -0.27
+3 x 3 windows, three cells: 2,343    337     5         135,348  -3.41 / -0.11
+Gcell of each changed cell: 4,063    315     0         n/a      -3.36 / -0.07
+Gcells under changed cells: 5,430    628     0         125,382  -3.24 / -0.05
+As chosen, met2 to met4 only         315     0         n/a      -2.38 / +0.04
+===================================  ======  ========  =======  =================
+
+With met1 open to the nets planned again, the detailed router's first pass
+left 99,653 markers, 43,656 of them met1 shorts, so those nets are kept on
+met2 to met4 (a53e6ff). After sizing on the routes the stage read setup
++0.012 ns and hold +0.040 ns, with 354 cells added and 4,599 nets routed
+again. A session that reads the stored guides reads -3.5 ns on the same
+database, all of it on ``u_halo_engine.scale[12]``, where a held ``nand2_1``
+of the base drives 0.123 pF to new cells about 280 um away, so the stage's
+own figure may be optimistic. Extraction after the detailed route decides
+it.
+
+The detailed route at 4 threads is slow, since 4,599 nets start with no
+wire in the fullest part of the block.
+
+=====  =======  ===========
+Pass   Markers  Time (min)
+=====  =======  ===========
+0      79,453   19
+1      38,234   12
+2      33,348   10
+3      27,544   27
+4      22,702   25
+=====  =======  ===========
+
+The route was stopped after pass 4 to keep the session's runs in bounds, so
+whether it converges is not shown. Of the 22,702 markers, 8,673 are met1
+and 8,043 met2 shorts. The antenna rounds, extraction, finishing stage and
+sign-off of the changed revision did not run. A smaller set planned again
+(the 2,343 nets of the window trial on met2 to met4) would leave the
+detailed router less to route and has not been tried.

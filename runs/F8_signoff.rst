@@ -3,9 +3,9 @@
 .. Clean run with the leaf-driven clock tree
 .. ==========================================================================
 
-==========================================
+============================================
 F8 Clean run with the leaf-driven clock tree
-==========================================
+============================================
 
 1 What changed since F6
 =======================
@@ -226,18 +226,18 @@ sign-off read -0.670 ns.
 The clock report of F8's final database gives the groups below at ss, in ns
 after the ``clk`` pin, beside the same report on F6's final database.
 
-===========================  ===============  ===============  =============
-Figure, ss                   F6               F8               Target
-===========================  ===============  ===============  =============
-Registers of ``clk``         5.93 to 7.66     3.28 to 4.26     about 4
-Skew of ``clk``              1.730            0.978            0.6
-List bank 0                  not measured     3.38 to 3.80     n/a
-List bank 1                  not measured     3.42 to 3.80     n/a
-Halo engine                  not measured     3.39 to 3.78     n/a
-List bank to engine skew     1.342            0.415            0.3
-Macro clock pins from mean   -0.292 to +0.195 -0.269 to +0.246 within 0.25
-Worst clock pin slew, tt     196 ps           175 ps           150 ps
-===========================  ===============  ===============  =============
+===========================  ==================  ==================  =============
+Figure, ss                   F6                  F8                  Target
+===========================  ==================  ==================  =============
+Registers of ``clk``         5.93 to 7.66        3.28 to 4.26        about 4
+Skew of ``clk``              1.730               0.978               0.6
+List bank 0                  not measured        3.38 to 3.80        n/a
+List bank 1                  not measured        3.42 to 3.80        n/a
+Halo engine                  not measured        3.39 to 3.78        n/a
+List bank to engine skew     1.342               0.415               0.3
+Macro clock pins from mean   -0.292 to +0.195    -0.269 to +0.246    within 0.25
+Worst clock pin slew, tt     196 ps              175 ps              150 ps
+===========================  ==================  ==================  =============
 
 The latest registers (4.26 ns) are in the group the report calls other (433
 registers outside the named units). Without them the spread is 3.28 to

@@ -785,15 +785,15 @@ variants were then run, at 1 thread each, on the repaired database after a
 fresh global route (which itself read -1.394 ns, so the order of nets alone
 moves the worst slack by more than a nanosecond):
 
-=========================================  ==============  ========  ============
-Antenna repair after a fresh route          Setup WNS/TNS   Diodes    Nets left
-=========================================  ==============  ========  ============
-Jumpers and diodes, margin 30% (flow)       -0.636 / -2.0   16,935    3
-Diodes only, margin 30%                     -2.046 / -16.7  17,098    136 (stopped
-                                                                      on DPL-0036)
-Jumpers and diodes, margin 10%              -0.629 / -4.5   8,277     not read (run
+=========================================  ===============  ========  ===================
+Antenna repair after a fresh route         Setup WNS/TNS    Diodes    Nets left
+=========================================  ===============  ========  ===================
+Jumpers and diodes, margin 30% (flow)      -0.636 / -2.0    16,935    3
+Diodes only, margin 30%                    -2.046 / -16.7   17,098    136 (stopped on
+                                                                      DPL-0036)
+Jumpers and diodes, margin 10%             -0.629 / -4.5    8,277     not read (run
                                                                       stopped)
-=========================================  ==============  ========  ============
+=========================================  ===============  ========  ===================
 
 Setting ``-critical_nets_percentage 10`` on the first global route changed
 nothing (the same -2.232 ns and the same routes), and why was not

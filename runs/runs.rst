@@ -87,6 +87,8 @@ E4     592eca8    ECO patch        -4.926    -12.5     -0.155    2,271     n/a  
 F8b    d5a236a    sign-off         -0.990    -89.58    +0.394 s  n/a       0      658,408     one round, 29 antenna nets
 T18    d5a236a    antenna round    n/a       n/a       n/a       n/a       0      n/a         second round, 10 nets
 T19    1851d51    antenna buffers  n/a       n/a       n/a       n/a       0      n/a         10 pin buffers, 0 nets
+E5     a53e6ff    ECO patch        +0.012    0.000     +0.040    0         n/a    n/a         4,599 nets planned again
+E5     a53e6ff    detailed route   n/a       n/a       n/a       n/a       22.7k  n/a         stopped after 5 passes
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
@@ -108,6 +110,6 @@ The records below give cause, fix and figures of each run.
 * F6 Sign-off run with the macro clock pins balanced (F6, F6b)
 * E1 First functional ECO stage of the changed revision, on F6's block
 * E2 Written and cut patch of the changed revision, on F6's block, with
-  trial E3 and run E4 on F8's block
+  trial E3 and runs E4 and E5 on F8's block
 * F8 Clean run with the leaf-driven clock tree, its sign-off and the ECO
   stage's routing fault, with F8b
