@@ -51,10 +51,14 @@ sign-off did not run in the session.
 The changed revision `bsu_eco` has its RTL, testbench and model changes as
 patches in `eco/`, which `make eco-sources` applies to a copy. Its bench,
 mutants and coverage pass, and its early sign-off run passes but for one
-tool row (table). Its ECO stage adds 350 cells to the base block (trial E3
-on F6's block; 354 on F8's, run E4), and sign-off's `equiv` and `frozen`
-checks pass on its global-routed database, but no routed database of
-`bsu_eco` exists yet.
+tool row (table). Its ECO stage adds 354 cells to the base block. Since run
+E5 the stage plans the existing signal nets that cross the new cells'
+gcells again with the patch, on met2 to met4, and its incremental global
+route ends without overflow (E4: 2,271 edges) at +0.012 ns of setup on the
+stage's own routes. Sign-off's `equiv` and `frozen` checks passed on the
+global-routed database of trial E3. The detailed route of those 4,599 nets
+starts from 79,453 markers and fell by 15 to 18% a pass in E5, so no routed
+database of `bsu_eco` exists yet (run record E2, section 6).
 `make signoff` builds it after the base revision.
 
 | Target | Limit | `bsu` measured | Run, commit | `bsu_eco` measured |
@@ -79,13 +83,13 @@ checks pass on its global-routed database, but no routed database of
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | B1, c355d3e; passes in F8 | 29 of 30, 19 of 20; the draw from the changed modules reaches every changed term (`make eco-mutants`, `make eco-mutants-changed`, e761884) |
 | Equivalence, final netlist to synthesized and to RTL | proved | equiv 6 of 6, rtl 7 of 7 (13 of 17,108 points by 20,000 random cycles) | F8, 2ab0f7c | `equiv` 6 of 6 and `frozen` 8 of 8 on the global-routed database of the ECO stage on F6's block (trial E3, 592eca8) |
 | Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact on the final netlist | `make scan-shift-final`, F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
-| Global route overflow | 0 | 0 | F8, 09157b1 | 874 edges in the ECO stage's incremental route (trial E3, 592eca8) |
+| Global route overflow | 0 | 0 | F8, 09157b1 | 0 in the ECO stage's incremental route on F8's block (run E5, a53e6ff; E4 2,271 edges) |
 | Routing (router's checker, sign-off) | no marker, open or short | 0 markers, 0 of 63,576 nets open, 0 shorts | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
 | Antennas | none | 401 nets (the ECO stage's antenna round was stopped) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
 | LVS | clean | clean: 433,476 instances, 63,937 nets, 194 ports (SRAMs are black boxes) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
 | DRC (kit deck) | clean | 0 markers of 236 rules | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
 | Static IR drop at the workload's power (87.7 mW, an estimate: SRAM power is Liberty's only) | 3% per rail | 0.21% on VDD and on VSS | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
-| ECO instances added, resized or moved | <= 400 | n/a | | 350 / 0 / 0 on the global-routed database of F6's block (trial E3, 592eca8; E1 copied 3,262) |
+| ECO instances added, resized or moved | <= 400 | n/a | | 354 / 0 / 0, 3 dead cells removed, on the global-routed database of F8's block (run E5, a53e6ff; E1 copied 3,262) |
 | Early sign-off run on the synthesized netlist | PARTIAL with nothing failed | passes on the placed database (`make early`) | CI dry run, 406b306 | PARTIAL, one `tool:` row: the two scan false paths on the unstitched netlist (`make eco-early`, CI) |
 
 Open items, beside the rows above that miss:
@@ -112,12 +116,13 @@ Open items, beside the rows above that miss:
   run record F8, section 9).
 - `RSZ-0074` (buffering in the ECO's setup repair) did not repeat on F6's
   block with the current tools (trial T15); its cause is not found.
-- The changed revision: its ECO stage's incremental route still overflows on
-  874 edges in the full central channel, two nets of the floor compare take
-  3 mm detours (setup -25.2 ns on global routes, -1.80 ns on placement
-  estimates), 108 outputs of new cells miss slew, and its detailed route
-  has not been run to the end, so no routed database, GDS, sign-off run or
-  hand-off view of `bsu_eco` exists and release 1.0 is not made.
+- The changed revision: its detailed route of the 4,599 nets that the
+  stage plans again has not converged (E5: 22,702 markers after 5 passes at
+  4 threads, 10 to 27 minutes a pass), so no routed database, GDS, sign-off
+  run or hand-off view of `bsu_eco` exists and release 1.0 is not made. A
+  session that reads the stage's stored guides reads -3.5 ns where the stage
+  read +0.012 ns, on a base `nand2_1` that drives 0.123 pF of new loads
+  (`u_halo_engine.scale[12]`).
 - The early sign-off run of `bsu_eco` lists one `tool:` row in
   `signoff/pending`: on the unstitched netlist the two scan false paths fail
   as matching no path, where the command's help says that exception
