@@ -30,3 +30,22 @@ e4cb166     No ``buf_1``, ``buf_2``, ``clkbuf_1`` or ``clkbuf_2`` in its
 
 The run record of F8 (section 13) gives the causes: the weak buffers of
 F8b's repair on its worst path, and trials T18 and T19 on F8b's block.
+
+2 Clock-pin slew (trial T20)
+============================
+
+The two clock pins over 150 ps at tt in F8 and F8b are registers that
+capture ``u_tile2_slot1``'s port-1 read data, beside the SRAM. On F8b's
+final database the worst of them has 0.288 ns at ss, on
+``clk_leaf_net_205``: a ``clkbuf_4`` 345 um away drives it with 60 fF of
+wire and no other load. The tree step had split that leaf once (2 loads,
+0.282 ns on placement estimates), and the half that stayed with the buffer
+is this register.
+
+Trial T20 ran the tree step on F9's placement with the split choosing its
+halves by distance from the buffer instead of along the longer side of the
+loads. Setup after the tree came out at +0.061 ns (F9 -0.003 ns) and hold
+at +0.106 ns, but the two pins kept their slew on placement estimates
+(0.264 and 0.263 ns at ss against 0.266 and 0.261 ns), since the buffer
+itself stands far from both of its loads. The change was not taken. A
+buffer moved to its loads, or a leaf copy placed at them, is the next step.

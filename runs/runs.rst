@@ -87,6 +87,7 @@ E4     592eca8    ECO patch        -4.926    -12.5     -0.155    2,271     n/a  
 F8b    d5a236a    sign-off         -0.990    -89.58    +0.394 s  n/a       0      658,408     one round, 29 antenna nets
 T18    d5a236a    antenna round    n/a       n/a       n/a       n/a       0      n/a         second round, 10 nets
 T19    1851d51    antenna buffers  n/a       n/a       n/a       n/a       0      n/a         10 pin buffers, 0 nets
+T20    1851d51    clock tree       +0.061    0.000     +0.106    n/a       n/a    n/a         split by distance, no gain
 E5     a53e6ff    ECO patch        +0.012    0.000     +0.040    0         n/a    n/a         4,599 nets planned again
 E5     a53e6ff    detailed route   n/a       n/a       n/a       n/a       22.7k  n/a         stopped after 5 passes
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
