@@ -39,14 +39,21 @@ corner it times (F6: -0.260 ns against -0.670 ns). The rebuilt `clk` tree
 puts the registers 3.28 to 4.26 ns after the pin at ss (F6 5.93 to 7.66 ns),
 with 0.978 ns of skew (F6 1.730 ns) and 0.415 ns between list banks and
 engine (F6 1.342 ns). The electrical misses at ss fell from 1,108 nets to
-397. The setup miss is new: the ECO stage's repair read +0.050 ns, but its
-incremental route sent repair nets on long detours (a 1.16 pF net with
-6.7 ns of wire on the worst path), because the stage destroyed the old wires
-itself and the router kept them on its grid as blockages. The stage now
-leaves that to the router (d5a236a). Run F8b, the ECO stage again on F8's
-routed block with that change, read -0.990 ns (TNS -85.6 ns) on the flow's
-extraction after its detailed route; its antenna round, finishing stage and
-sign-off did not run in the session.
+397. F8's setup miss came from its ECO stage, whose incremental route sent
+repair nets on long detours because the stage destroyed the old wires
+itself and the router kept them on its grid as blockages.
+
+Run F8b repeated the ECO stage on F8's routed block with that fault mended
+(d5a236a), ran one antenna round and was signed off (record F8, section 13):
+SIGNOFF OPEN with 25 checks passed, setup -0.990 ns (370 endpoints, TNS
+-89.6 ns), 29 antenna nets, 1,428 slew and 7 capacitance pins at ss, and the
+same two clock pins at 175.3 ps; routing, DRC and LVS pass. `signoff/pending`
+holds F8b's figures. On F8b's block a second antenna round (trial T18) and a
+buffer beside each gate pin still over the rule (trial T19) left no antenna
+net, and the ECO stage now runs both and keeps the weakest buffers out of
+its repair, which had put a `clkbuf_1` on F8b's worst path. Run F9, a clean
+`make signoff` with those changes, had reached the ECO stage's first
+antenna round when this was written (record `runs/F9_signoff.rst`).
 
 The changed revision `bsu_eco` has its RTL, testbench and model changes as
 patches in `eco/`, which `make eco-sources` applies to a copy. Its bench,
@@ -94,26 +101,27 @@ database of `bsu_eco` exists yet (run record E2, section 6).
 
 Open items, beside the rows above that miss:
 
-- Setup: the ECO stage's incremental route detoured its repair nets (run
-  F8, section 5). With the fix in the stage (d5a236a), run F8b read
-  -0.990 ns on the flow's extraction, 1 ns below the repair's estimate, and
-  was not signed off. Global routing itself
-  ends at -1.658 ns on its estimates, because the antenna repair's reroute
-  sends a few critical nets round the full central channel (trial T17).
-- Antennas: the ECO stage's antenna round after 921 diodes made the router
-  start again from 29,271 markers, and in one start the router refused its
-  guides as congested (`DRT-0352`). F8's round was stopped by hand, so 401
-  nets remain. The round's congestion comes from the same incremental
-  routing as the detours.
+- Setup: -0.990 ns in func at ss on F8b's block. The worst paths run from
+  the list banks' live bits through the priority chain to the engine's
+  candidate registers and the list banks' clock gates, about 40 stages with
+  14 placement and repair buffers (about 4.5 ns), and launch up to 0.35 ns
+  after their capture clock. Global routing ends at -1.658 ns on its
+  estimates, because the antenna repair's reroute sends a few critical nets
+  round the full central channel (trial T17), and the stages before it
+  repair to 0 ns with no margin.
+- Antennas: 29 nets on F8b's block after one round. The second round and
+  the buffers at the gate pins left none on that block (trials T18, T19),
+  but no sign-off run has read a block built with them yet.
 - Clock routing: a rule of twice the spacing on the clock nets was taken
   off. On every clock net it stalled global routing (``GRT-0273``), and on
   the trunk alone it stalled the repair after global routing. Clock nets
   are not routed ahead of the signal nets, for which the tools offer no
-  command. Two clock pins at tt remain over 150 ps.
-- Slew and capacitance: F8's misses are nets detoured round the central
-  channel, mostly scan-enable and reset trees and the diodes on them, and
-  the ECO stage's detoured repair nets (`scripts/electrical_classes.tcl`,
-  run record F8, section 9).
+  command. Two clock pins at tt remain over 150 ps, on a leaf buffer that
+  stands 345 um from its register beside `u_tile2_slot1` (trial T20).
+- Slew and capacitance: F8b's misses are mostly scan-enable and reset trees
+  detoured round the central channel and the diodes on them, and the SRAM
+  address pins (`scripts/electrical_classes.tcl`, run record F8, section
+  13).
 - `RSZ-0074` (buffering in the ECO's setup repair) did not repeat on F6's
   block with the current tools (trial T15); its cause is not found.
 - The changed revision: its detailed route of the 4,599 nets that the
