@@ -49,3 +49,31 @@ at +0.106 ns, but the two pins kept their slew on placement estimates
 (0.264 and 0.263 ns at ss against 0.266 and 0.261 ns), since the buffer
 itself stands far from both of its loads. The change was not taken. A
 buffer moved to its loads, or a leaf copy placed at them, is the next step.
+
+3 ECO stage
+===========
+
+The stage read -2.030 ns of setup (TNS -101.6 ns) on the routed block, as
+in F8. Its electrical repair resized 626 cells and added 44 buffers, none
+of them below ``buf_4`` or ``clkbuf_4`` now, and its setup repair reached
++0.049 ns on the stage's estimate. 817 cells changed (F8b 808) and 2,031
+nets were routed again. The router took the block from 38,552 markers to 2
+in 24 passes (87 minutes at 8 threads, beside other runs). That block was
+extracted in sessions of its own and timed by ``scripts/flow_timing.tcl``:
+
+=====  ======  ==========================  ==========================
+Mode   Corner  F8b: setup / TNS / hold     F9: setup / TNS / hold
+=====  ======  ==========================  ==========================
+func   ss      -0.990 / -85.575 / +0.452   -0.518 / -87.594 / +0.454
+func   ff      +2.766 / 0 / +0.090         +2.765 / 0 / +0.092
+shift  ss      +1.819 / 0 / +0.395         +1.766 / 0 / +0.395
+shift  ff      +9.474 / 0 / +0.080         +9.462 / 0 / +0.080
+=====  ======  ==========================  ==========================
+
+The worst slack moved by 0.47 ns, since F8b's worst path carried the weak
+buffer. The total stayed, and the worst endpoints are now the clock gate
+enables of ``g_bank[1].u_cand_list`` (-0.518 ns), behind the same priority
+chain over the list's live bits.
+
+The first antenna round found 375 antenna nets and inserted 774 diodes, and
+its router started from 27,186 markers (F8b 12,495 at 4 threads).
