@@ -88,6 +88,7 @@ F8b    d5a236a    sign-off         -0.990    -89.58    +0.394 s  n/a       0    
 T18    d5a236a    antenna round    n/a       n/a       n/a       n/a       0      n/a         second round, 10 nets
 T19    1851d51    antenna buffers  n/a       n/a       n/a       n/a       0      n/a         10 pin buffers, 0 nets
 T20    1851d51    clock tree       +0.061    0.000     +0.106    n/a       n/a    n/a         split by distance, no gain
+F9     63fe227    ECO              -0.518    -87.6     +0.092    n/a       2      n/a         weak buffers kept out
 E5     a53e6ff    ECO patch        +0.012    0.000     +0.040    0         n/a    n/a         4,599 nets planned again
 E5     a53e6ff    detailed route   n/a       n/a       n/a       n/a       22.7k  n/a         stopped after 5 passes
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
@@ -114,3 +115,4 @@ The records below give cause, fix and figures of each run.
   trial E3 and runs E4 and E5 on F8's block
 * F8 Clean run with the leaf-driven clock tree, its sign-off and the ECO
   stage's routing fault, with F8b
+* F9 Clean run with the ECO stage's antenna rounds, and trial T20
