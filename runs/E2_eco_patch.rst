@@ -253,6 +253,8 @@ Pass   Markers  Time (min)
 The route was stopped after pass 4 to keep the session's runs in bounds, so
 whether it converges is not shown. Of the 22,702 markers, 8,673 are met1
 and 8,043 met2 shorts. The antenna rounds, extraction, finishing stage and
-sign-off of the changed revision did not run. A smaller set planned again
-(the 2,343 nets of the window trial on met2 to met4) would leave the
-detailed router less to route and has not been tried.
+sign-off of the changed revision did not run. Trial E7 tried a smaller set on met2 to met4: only the gcells of changed
+cells whose 3 x 3 window holds three changed cells (137 gcells, 1,531
+existing nets). The patch's route then overflowed on 3,805 edges, and the
+stage ended at -1.637 ns of setup and -0.270 ns of hold on its routes, so
+the set of E5 stays. Its detailed route was not run.
