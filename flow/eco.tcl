@@ -200,14 +200,19 @@ proc count_markers {report} {
 # written. A round that stops now leaves the block as it was before it.
 # In run F8b one round took 370 antenna nets to 29 and the router from 12,495
 # markers back to 0 in 17 passes (45 minutes at 4 threads), and a second
-# round on that block took them to 10 in 13 minutes with no marker left. The
-# second round runs only on a routing without markers.
+# round on that block took them to 10 in 13 minutes with no marker left.
+# In run F9 the first round's 24 passes ended at 4 markers and 45 antenna
+# nets, and a second round waiting for a clean routing never ran. The later
+# steps now start from a nearly converged routing, whose few markers their
+# own passes work on; run R11's rounds had started from 1,052.
+set converged 100
 write_db $build/eco.odb
 set markers  [count_markers $build/eco_drc.rpt]
 set antennas [check_antennas -report_file $build/eco_antennas.rpt]
 set rounds   0
 set antenna_rounds 2
-while {$antennas > 0 && $rounds < $antenna_rounds && ($rounds == 0 || $markers == 0)} {
+set round_stopped 0
+while {$antennas > 0 && $rounds < $antenna_rounds && ($rounds == 0 || $markers < $converged)} {
     set saved_report [file exists $build/eco_drc.rpt]
     if {$saved_report} {
         file copy -force $build/eco_drc.rpt $build/eco_drc_before_antennas.rpt
@@ -219,6 +224,7 @@ while {$antennas > 0 && $rounds < $antenna_rounds && ($rounds == 0 || $markers =
         detailed_route {*}$route_options
     } message]} {
         puts "eco: antenna round stopped ($message); the block before it is kept"
+        set round_stopped 1
         if {$saved_report} {
             file copy -force $build/eco_drc_before_antennas.rpt $build/eco_drc.rpt
         }
@@ -251,7 +257,7 @@ proc antenna_pins {report} {
 # pins, whose gate area of 0.06 um2 no diode makes up for against a met4 wire
 # of some hundred microns. Buffers at the 10 pins took them to 0 with no
 # router marker in 12 minutes at 3 threads (trial T19).
-if {$antennas > 0 && $markers == 0} {
+if {$antennas > 0 && $markers < $converged && !$round_stopped} {
     foreach report {eco_drc eco_antennas} {
         if {[file exists $build/$report.rpt]} {
             file copy -force $build/$report.rpt $build/${report}_before_buffers.rpt
@@ -299,7 +305,7 @@ if {$antennas > 0 && $markers == 0} {
         puts "eco: antenna buffers stopped ($message)"
         set markers -1
     }
-    if {$markers == 0} {
+    if {$markers >= 0 && $markers <= [lindex $before_buffers 0]} {
         connect_supplies
         write_db $build/eco.odb
     } else {
