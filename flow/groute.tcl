@@ -64,9 +64,16 @@ if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
 estimate_parasitics -global_routing
 puts [format "groute: after repair_design, setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-set hold_margin 0.05
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
-    repair_timing -setup -repair_tns 100 -verbose
+# The antenna repair below reroutes nets round the central channel and
+# loads them with diodes, which cost 1.6 ns on F8's block (-0.042 ns after
+# this repair, -1.658 ns at the stage's end). Setup is therefore repaired to
+# a margin of 0.5 ns, which ended the stage at -0.311 ns on F9's tree
+# (trial T21: 629 cells resized and 92 buffers added, 39 minutes at 6
+# threads against 24 at 8).
+set setup_margin 0.5
+set hold_margin  0.05
+if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 }
 global_route -start_incremental
