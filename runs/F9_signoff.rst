@@ -77,3 +77,26 @@ chain over the list's live bits.
 
 The first antenna round found 375 antenna nets and inserted 774 diodes, and
 its router started from 27,186 markers (F8b 12,495 at 4 threads).
+
+4 Setup margin at global routing (trial T21)
+============================================
+
+Global routing ends 1.6 ns below its own repair: on F8's and F9's block the
+repair reached -0.042 ns, and the antenna repair's jumpers and 11,311
+diodes then took the stage to -1.658 ns (TNS -10.5 ns). Trial T21 ran the
+stage on F9's tree with setup repaired to a margin of 0.5 ns ahead of the
+antenna repair, at 6 threads.
+
+==========================  ======================  ======================
+Figure                      F9 (no margin)          T21 (0.5 ns margin)
+==========================  ======================  ======================
+Setup at the stage's end    -1.658 ns, TNS -10.5    -0.311 ns, TNS -0.48
+Hold at the stage's end     +0.080 ns               +0.084 ns
+Cells resized / buffers     249 / 52 (48 removed)   629 / 92
+Diodes                      11,311                  11,287
+Overflow                    0                       0
+Stage time                  24 min at 8 threads     39 min at 6 threads
+==========================  ======================  ======================
+
+The stage now repairs to that margin (6f2ff27). No run has gone past
+global routing with it yet.
