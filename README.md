@@ -10,13 +10,13 @@ with a flag word for every return. It is one flat sky130hd block with seven
 
 ![Routed block](runs/route.png)
 
-The picture is the routed block of run F8 (a clean `make signoff` of
-09157b1, resumed at its ECO stage with 2ab0f7c), drawn from its GDS by
-`scripts/gds_picture.py` (the script of `make picture-routed`): the seven
-SRAMs dark, the met5 supply straps across the block, and the signal wiring
-of the central channel, where the engine and the list banks stand, between
-the two macro rows. The placed block of run R7, with the registers coloured
-by unit, is in `runs/place.png`.
+The picture is the routed block of run F9 (a clean `make signoff` of
+daa7520, with the ECO stage of 63fe227 pulled in before that stage ran),
+drawn from its GDS by `scripts/gds_picture.py` (the script of `make
+picture-routed`): the seven SRAMs dark, the met5 supply straps across the
+block, and the signal wiring of the central channel, where the engine and
+the list banks stand, between the two macro rows. The placed block of run
+R7, with the registers coloured by unit, is in `runs/place.png`.
 
 ## Targets and results
 
@@ -24,13 +24,18 @@ The targets are the specification's. Every figure names its run (records in
 `runs/`) and the commit it came from. Neither revision is **signed off**.
 
 The base revision `bsu` was last built and signed off from a clean checkout
-in run F8 (record `runs/F8_signoff.rst`), whose figures fill the table.
-Sign-off gave SIGNOFF OPEN with 25 checks passed: routing, LVS, kit-deck
-DRC, hold, IR drop, the port register window and the macro clock balance
-pass. Open are setup in func at the slow corner (-6.454 ns), two clock pins'
-slew at tt, electrical slew and capacitance, and 401 antenna nets; every
-miss is listed with its figure and cause in `signoff/pending`. The block is
-flat, so sign-off timing is already flat timing.
+in run F9 (record `runs/F9_signoff.rst`), whose sign-off figures fill the
+table; rows that sign-off does not measure name the run they come from.
+Sign-off gave SIGNOFF FAIL with 22 checks passed. Hold, IR drop, the port
+register window, the macro clock balance, equivalence and the gate-level
+runs pass. Setup in func at the slow corner (-0.520 ns), two clock pins'
+slew at tt, electrical slew and capacitance and 45 antenna nets are open,
+and the ECO stage's first antenna round left one short of a signal net with
+VDD and one spacing marker, which fail routing, DRC and LVS. Every miss is
+listed with its figure and cause in `signoff/pending`. The block is flat,
+so sign-off timing is already flat timing. The own steps of F9 and the
+changed revision's part of its `make signoff` had not ended when this was
+written.
 
 F8 carries the flow changes made at the causes of F6's misses. The flow now
 extracts every corner with the kit's rules as sign-off does, and its timing
@@ -47,13 +52,16 @@ Run F8b repeated the ECO stage on F8's routed block with that fault mended
 (d5a236a), ran one antenna round and was signed off (record F8, section 13):
 SIGNOFF OPEN with 25 checks passed, setup -0.990 ns (370 endpoints, TNS
 -89.6 ns), 29 antenna nets, 1,428 slew and 7 capacitance pins at ss, and the
-same two clock pins at 175.3 ps; routing, DRC and LVS pass. `signoff/pending`
-holds F8b's figures. On F8b's block a second antenna round (trial T18) and a
-buffer beside each gate pin still over the rule (trial T19) left no antenna
-net, and the ECO stage now runs both and keeps the weakest buffers out of
-its repair, which had put a `clkbuf_1` on F8b's worst path. Run F9, a clean
-`make signoff` with those changes, had reached the ECO stage's first
-antenna round when this was written (record `runs/F9_signoff.rst`).
+same two clock pins at 175.3 ps; routing, DRC and LVS pass. On F8b's block
+a second antenna round (trial T18) and a buffer beside each gate pin still
+over the rule (trial T19) left no antenna net. F9 ran with both in its ECO
+stage and with the weakest buffers kept out of its repair, which had put a
+`clkbuf_1` on F8b's worst path. That took setup from -0.990 to -0.520 ns,
+but F9's first round ended at 4 router markers, and the later steps waited
+for a clean routing and never ran. They now run on a routing with under 100
+markers (ac1ec74), and global routing repairs setup to a 0.5 ns margin
+(6f2ff27, trial T21: -0.311 ns at the stage's end from -1.658 ns). No run
+has used those two changes yet.
 
 The changed revision `bsu_eco` has its RTL, testbench and model changes as
 patches in `eco/`, which `make eco-sources` applies to a copy. Its bench,
@@ -70,20 +78,20 @@ database of `bsu_eco` exists yet (run record E2, section 6).
 
 | Target | Limit | `bsu` measured | Run, commit | `bsu_eco` measured |
 |---|---|---|---|---|
-| Setup, func, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | -6.454 ns at ss_100C_1v60, 614 of 12,633 endpoints, TNS -226.2 ns (the flow's own timing the same); +1.675 ns at tt, +2.652 ns at ff | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
-| Hold, func, all corners, 0.05 ns uncertainty | slack >= 0 | +0.469 ns (ss), +0.196 ns (tt), +0.094 ns (ff) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
-| Shift mode, 50 ns | slack >= 0 | setup +1.748 ns at ss; hold +0.395 / +0.162 / +0.081 ns (ss / tt / ff) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
-| Clock-pin slew at tt_025C_1v80 | <= 0.15 ns | 175.4 ps worst, 2 of 5,508 pins over (F6 195.9 ps) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
+| Setup, func, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | -0.520 ns at ss_100C_1v60, 357 of 12,633 endpoints, TNS -88.5 ns (F8 -6.454 ns, F8b -0.990 ns); +1.980 ns at tt, +2.768 ns at ff | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
+| Hold, func, all corners, 0.05 ns uncertainty | slack >= 0 | +0.454 ns (ss), +0.188 ns (tt), +0.095 ns (ff) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
+| Shift mode, 50 ns | slack >= 0 | setup +1.769 ns at ss; hold +0.394 / +0.162 / +0.080 ns (ss / tt / ff) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
+| Clock-pin slew at tt_025C_1v80 | <= 0.15 ns | 175.3 ps worst, 2 of 5,508 pins over (F6 195.9 ps) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
 | Port registers around the mean arrival of `clk` | within 0.5 ns (func), 1.5 ns (shift) | func 0.246 / 0.113 / 0.068 ns at ss / tt / ff, shift 0.609 / 0.365 / 0.237 ns, none over | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
 | Macro clock pins against the registers' mean of `clk` | balanced: each within 0.5 ns (specification, section 12.6) | -0.269 to +0.246 ns at ss, -0.122 to +0.187 ns at tt, -0.072 to +0.121 ns at ff; mean -0.112 / -0.036 / -0.018 ns (clock report) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
 | Clock skew and insertion of `clk`, func, ss / tt / ff | about 4 ns insertion at ss, 0.3 ns list bank to engine (specification, section 12.6) | 0.978 ns, 3.28 to 4.26 ns / 0.544 ns, 1.84 to 2.38 ns / 0.351 ns, 1.21 to 1.56 ns; list bank to engine 0.415 / 0.221 / 0.140 ns (`make clock-report`; shift the same) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
 | Clock skew and insertion of `ring_clk`, func, ss / tt / ff | none set | 0.082 ns, 1.09 to 1.17 ns / 0.049 ns, 0.62 to 0.67 ns / 0.034 ns, 0.42 to 0.45 ns | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
-| Slew, capacitance, fanout (Liberty and SDC) | none over | 2,331 pins over slew and 25 over capacitance at ss (F6 6,752 and 14); port buffers on every input | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
+| Slew, capacitance, fanout (Liberty and SDC) | none over | 1,159 pins over slew and 2 over capacitance at ss (F8 2,331 and 25, F6 6,752 and 14); port buffers on every input | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
 | Density near engine and ring node (change provision) | <= 60% in 100 um windows | 53.2% and 23.6% on the repaired database (`make check-density-routed`) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
 | Throughput `bench_tile_cycles` | <= 13,000 | 3,526 | F8, 09157b1 | 3,526 (changed bench, `make eco-bench`, e761884) |
 | Cells at first synthesis | about 36,000 | 38,959 at `LIST_DEPTH` 64 | S1, 41dbf20 | n/a |
 | Cells at RTL freeze | about 36,000 | 43,230 at `LIST_DEPTH` 64 | P4, 359dab2 | n/a |
-| Outline | 3:2 at 46% starting utilization | 2754.32 x 1836.21 um, 46.06% starting, 54.39% after routing (no fill) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
+| Outline | 3:2 at 46% starting utilization | 2754.32 x 1836.21 um, 46.06% starting, 54.43% after routing (no fill) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
 | Testbench on RTL | BENCH PASS in every run | 16 of 16 items | F8, 09157b1 | 12 of 12 runs (`make eco-bench`, e761884) |
 | Gate-level runs, synthesized and final netlists | every run passes | 24 of 24 | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
 | Coverage | 90% lines and branches | 99.65% lines, 98.65% branches, no exclusion | `make coverage` (`signoff --only coverage`) in CI, RTL of 28a29c0; passes in F8 | 99.66% lines, 98.66% branches (`make eco-coverage`, e761884) |
@@ -91,17 +99,17 @@ database of `bsu_eco` exists yet (run record E2, section 6).
 | Equivalence, final netlist to synthesized and to RTL | proved | equiv 6 of 6, rtl 7 of 7 (13 of 17,108 points by 20,000 random cycles) | F8, 2ab0f7c | `equiv` 6 of 6 and `frozen` 8 of 8 on the global-routed database of the ECO stage on F6's block (trial E3, 592eca8) |
 | Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact on the final netlist | `make scan-shift-final`, F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
 | Global route overflow | 0 | 0 | F8, 09157b1 | 0 in the ECO stage's incremental route on F8's block (run E5, a53e6ff; E4 2,271 edges) |
-| Routing (router's checker, sign-off) | no marker, open or short | 0 markers, 0 of 63,576 nets open, 0 shorts | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
-| Antennas | none | 401 nets (the ECO stage's antenna round was stopped) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
-| LVS | clean | clean: 433,476 instances, 63,937 nets, 194 ports (SRAMs are black boxes) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
-| DRC (kit deck) | clean | 0 markers of 236 rules | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
-| Static IR drop at the workload's power (87.7 mW, an estimate: SRAM power is Liberty's only) | 3% per rail | 0.21% on VDD and on VSS | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
+| Routing (router's checker, sign-off) | no marker, open or short | 2 markers: one met1 short of a signal net with VDD and one met2 spacing, left by the ECO stage's first antenna round (F8 and F8b 0) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
+| Antennas | none | 45 nets after one antenna round (F8b 29, F8 401) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
+| LVS | clean | 1 short, the routing short above (F8 clean: 433,476 instances, 63,937 nets, 194 ports; SRAMs are black boxes) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
+| DRC (kit deck) | clean | 1 marker (m2.2), the routing spacing marker above (F8 0 of 236 rules) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
+| Static IR drop at the workload's power (87.6 mW, an estimate: SRAM power is Liberty's only) | 3% per rail | 0.21% on VDD and on VSS | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
 | ECO instances added, resized or moved | <= 400 | n/a | | 354 / 0 / 0, 3 dead cells removed, on the global-routed database of F8's block (run E5, a53e6ff; E1 copied 3,262) |
 | Early sign-off run on the synthesized netlist | PARTIAL with nothing failed | passes on the placed database (`make early`) | CI dry run, 406b306 | PARTIAL, one `tool:` row: the two scan false paths on the unstitched netlist (`make eco-early`, CI) |
 
 Open items, beside the rows above that miss:
 
-- Setup: -0.990 ns in func at ss on F8b's block. The worst paths run from
+- Setup: -0.520 ns in func at ss on F9's block. The worst paths run from
   the list banks' live bits through the priority chain to the engine's
   candidate registers and the list banks' clock gates, about 40 stages with
   14 placement and repair buffers (about 4.5 ns), and launch up to 0.35 ns
@@ -109,9 +117,11 @@ Open items, beside the rows above that miss:
   estimates, because the antenna repair's reroute sends a few critical nets
   round the full central channel (trial T17), and the stages before it
   repair to 0 ns with no margin.
-- Antennas: 29 nets on F8b's block after one round. The second round and
-  the buffers at the gate pins left none on that block (trials T18, T19),
-  but no sign-off run has read a block built with them yet.
+- Antennas: 45 nets on F9's block after one round (F8b 29). The second
+  round and the buffers at the gate pins left none on F8b's block (trials
+  T18, T19), but no sign-off run has read a block built with them yet.
+- Routing, DRC and LVS: F9's first antenna round left a met1 short of
+  `_08305_` with VDD and a met2 spacing marker after its 24 passes.
 - Clock routing: a rule of twice the spacing on the clock nets was taken
   off. On every clock net it stalled global routing (``GRT-0273``), and on
   the trunk alone it stalled the repair after global routing. Clock nets
