@@ -100,3 +100,73 @@ Stage time                  24 min at 8 threads     39 min at 6 threads
 
 The stage now repairs to that margin (6f2ff27). No run has gone past
 global routing with it yet.
+
+5 Antenna rounds and sign-off
+=============================
+
+The first antenna round's router took the block from 27,186 markers to 4 in
+24 passes (65 minutes), and 45 antenna nets were left. Since the router had
+not reached 0, the second round and the buffers at the gate pins did not
+run, as the stage then required. Of the 4 markers, three are met1 shorts of
+signal nets with VDD and one a met2 spacing to VSS. After the finishing
+stage, sign-off read one short (``_08305_`` with VDD at (1585.85, 873.12)
+um) and one spacing marker, which also fail DRC (m2.2) and LVS. The later
+steps now run on a routing with under 100 markers, and the buffers are kept
+only when they add no marker (ac1ec74). Trial T22 ran those steps on F9's
+ECO database at 4 threads; its router was at 15 markers when the session's
+runs were stopped, so its result is not known.
+
+Sign-off on F9's final database gave SIGNOFF FAIL with 22 checks passed:
+routing, DRC and LVS failed on the two markers above, and antenna, slack,
+clocks and electrical are open. The table below gives the slack in ns.
+
+=====  ==============  ===================  ===========
+Mode   Corner          Setup                Hold
+=====  ==============  ===================  ===========
+func   ss_100C_1v60    -0.520 (357 of       +0.454
+                       12,633, TNS -88.5)
+func   tt_025C_1v80    +1.980               +0.188
+func   ff_n40C_1v95    +2.768               +0.095
+shift  ss_100C_1v60    +1.769               +0.394
+shift  tt_025C_1v80    +7.241               +0.162
+shift  ff_n40C_1v95    +9.463               +0.080
+=====  ==============  ===================  ===========
+
+The flow's own timing (``make flow-timing``) read -0.520 ns, TNS -88.485 ns
+and the same hold figures, within 1 ps of sign-off. Slew misses at ss fell
+to 1,159 pins (F8b 1,428) and capacitance misses to 2 (F8b 7), the two
+clock pins at tt stayed at 175.3 ps, and IR drop is 0.21% per rail at
+87.6 mW (an estimate). Utilization after routing is 54.43%.
+
+6 Own steps
+===========
+
+Every own step of the base revision that ran passed: scan shift of the
+final netlist (8 of 8 chains intact), the four-state check, the clock
+report, the flow's timing, the floorplan check, the density check (53.4%
+near the engine, 23.8% near the ring node), the port-trace comparison
+(50,585 clk cycles, identical) and the hand-off views, one corner a
+session. The clock report gives the figures below for ``clk`` in func.
+
+======================  ================  ================  ================
+Figure                  ss                tt                ff
+======================  ================  ================  ================
+Registers               3.246 to 4.199    1.823 to 2.351    1.202 to 1.544
+Skew                    0.953             0.529             0.342
+List bank 0             3.353 to 3.814    1.852 to 2.103    1.220 to 1.376
+List bank 1             3.400 to 3.788    1.883 to 2.083    1.238 to 1.367
+Halo engine             3.365 to 3.759    1.865 to 2.076    1.225 to 1.361
+Macro pins from mean    -0.278 to +0.312  -0.127 to +0.224  -0.075 to +0.143
+List bank to engine     0.449             0.238             0.151
+======================  ================  ================  ================
+
+7 Not done in this run
+======================
+
+The changed revision's steps of ``make signoff`` (its synthesis, patch,
+stage, route, sign-off, own check and hand-off views) had just started when
+the session's runs were stopped, so this run did not end and its whole time
+is not known. Its stages took: synthesis to placement 14 minutes, tree
+3 minutes, global routing 24 minutes, detailed routing 78 minutes, ECO
+stage 2 h 31 min with one antenna round (beside other runs), finishing
+stage and GDS about 10 minutes, sign-off about 25 minutes.
