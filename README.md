@@ -83,11 +83,11 @@ database of `bsu_eco` exists yet (run record E2, section 6).
 | Shift mode, 50 ns | slack >= 0 | setup +1.769 ns at ss; hold +0.394 / +0.162 / +0.080 ns (ss / tt / ff) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
 | Clock-pin slew at tt_025C_1v80 | <= 0.15 ns | 175.3 ps worst, 2 of 5,508 pins over (F6 195.9 ps) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
 | Port registers around the mean arrival of `clk` | within 0.5 ns (func), 1.5 ns (shift) | func 0.246 / 0.113 / 0.068 ns at ss / tt / ff, shift 0.609 / 0.365 / 0.237 ns, none over | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
-| Macro clock pins against the registers' mean of `clk` | balanced: each within 0.5 ns (specification, section 12.6) | -0.269 to +0.246 ns at ss, -0.122 to +0.187 ns at tt, -0.072 to +0.121 ns at ff; mean -0.112 / -0.036 / -0.018 ns (clock report) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
-| Clock skew and insertion of `clk`, func, ss / tt / ff | about 4 ns insertion at ss, 0.3 ns list bank to engine (specification, section 12.6) | 0.978 ns, 3.28 to 4.26 ns / 0.544 ns, 1.84 to 2.38 ns / 0.351 ns, 1.21 to 1.56 ns; list bank to engine 0.415 / 0.221 / 0.140 ns (`make clock-report`; shift the same) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
+| Macro clock pins against the registers' mean of `clk` | balanced: each within 0.5 ns (specification, section 12.6) | -0.278 to +0.312 ns at ss, -0.127 to +0.224 ns at tt, -0.075 to +0.143 ns at ff; mean -0.109 / -0.035 / -0.017 ns (clock report) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
+| Clock skew and insertion of `clk`, func, ss / tt / ff | about 4 ns insertion at ss, 0.3 ns list bank to engine (specification, section 12.6) | 0.953 ns, 3.25 to 4.20 ns / 0.529 ns, 1.82 to 2.35 ns / 0.342 ns, 1.20 to 1.54 ns; list bank to engine 0.449 / 0.238 / 0.151 ns (`make clock-report`; shift the same) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
 | Clock skew and insertion of `ring_clk`, func, ss / tt / ff | none set | 0.082 ns, 1.09 to 1.17 ns / 0.049 ns, 0.62 to 0.67 ns / 0.034 ns, 0.42 to 0.45 ns | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
 | Slew, capacitance, fanout (Liberty and SDC) | none over | 1,159 pins over slew and 2 over capacitance at ss (F8 2,331 and 25, F6 6,752 and 14); port buffers on every input | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
-| Density near engine and ring node (change provision) | <= 60% in 100 um windows | 53.2% and 23.6% on the repaired database (`make check-density-routed`) | F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
+| Density near engine and ring node (change provision) | <= 60% in 100 um windows | 53.4% and 23.8% on the repaired database (`make check-density-routed`) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
 | Throughput `bench_tile_cycles` | <= 13,000 | 3,526 | F8, 09157b1 | 3,526 (changed bench, `make eco-bench`, e761884) |
 | Cells at first synthesis | about 36,000 | 38,959 at `LIST_DEPTH` 64 | S1, 41dbf20 | n/a |
 | Cells at RTL freeze | about 36,000 | 43,230 at `LIST_DEPTH` 64 | P4, 359dab2 | n/a |
@@ -97,7 +97,7 @@ database of `bsu_eco` exists yet (run record E2, section 6).
 | Coverage | 90% lines and branches | 99.65% lines, 98.65% branches, no exclusion | `make coverage` (`signoff --only coverage`) in CI, RTL of 28a29c0; passes in F8 | 99.66% lines, 98.66% branches (`make eco-coverage`, e761884) |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | B1, c355d3e; passes in F8 | 29 of 30, 19 of 20; the draw from the changed modules reaches every changed term (`make eco-mutants`, `make eco-mutants-changed`, e761884) |
 | Equivalence, final netlist to synthesized and to RTL | proved | equiv 6 of 6, rtl 7 of 7 (13 of 17,108 points by 20,000 random cycles) | F8, 2ab0f7c | `equiv` 6 of 6 and `frozen` 8 of 8 on the global-routed database of the ECO stage on F6's block (trial E3, 592eca8) |
-| Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact on the final netlist | `make scan-shift-final`, F8, 2ab0f7c | not yet run: no routed database of `bsu_eco` |
+| Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact on the final netlist | `make scan-shift-final`, F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
 | Global route overflow | 0 | 0 | F8, 09157b1 | 0 in the ECO stage's incremental route on F8's block (run E5, a53e6ff; E4 2,271 edges) |
 | Routing (router's checker, sign-off) | no marker, open or short | 2 markers: one met1 short of a signal net with VDD and one met2 spacing, left by the ECO stage's first antenna round (F8 and F8b 0) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
 | Antennas | none | 45 nets after one antenna round (F8b 29, F8 401) | F9, 63fe227 | not yet run: no routed database of `bsu_eco` |
