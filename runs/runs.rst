@@ -91,7 +91,7 @@ T20    1851d51    clock tree       +0.061    0.000     +0.106    n/a       n/a  
 F9     63fe227    ECO              -0.518    -87.6     +0.092    n/a       2      n/a         weak buffers kept out
 T21    a781f41    global route     -0.311    -0.48     +0.084    0         n/a    n/a         setup margin 0.5 ns
 F9     63fe227    sign-off         -0.520    -88.49    +0.394 s  n/a       1      658,530     round left a short, FAIL
-T22    ac1ec74    antenna round    n/a       n/a       n/a       n/a       15     n/a         stopped, session end
+T22    ac1ec74    antenna round    n/a       n/a       n/a       n/a       2      n/a         stopped, session end
 E5     a53e6ff    ECO patch        +0.012    0.000     +0.040    0         n/a    n/a         4,599 nets planned again
 E5     a53e6ff    detailed route   n/a       n/a       n/a       n/a       22.7k  n/a         stopped after 5 passes
 E7     a53e6ff    ECO patch        -1.637    -2.2      -0.270    3,805     n/a    n/a         smaller set, not taken
