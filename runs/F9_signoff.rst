@@ -113,7 +113,7 @@ stage, sign-off read one short (``_08305_`` with VDD at (1585.85, 873.12)
 um) and one spacing marker, which also fail DRC (m2.2) and LVS. The later
 steps now run on a routing with under 100 markers, and the buffers are kept
 only when they add no marker (ac1ec74). Trial T22 ran those steps on F9's
-ECO database at 4 threads; its router was at 2 markers after 4 passes when the session's
+ECO database at 4 threads; its round inserted 111 diodes for 45 nets, and its router was at 2 markers after 11 passes when the session's
 runs were stopped, so its result is not known.
 
 Sign-off on F9's final database gave SIGNOFF FAIL with 22 checks passed:
