@@ -52,7 +52,13 @@ foreach inst [$block getInsts] {
     lappend domain($root) [list $inst $x $y]
 }
 
-# Snake through bands of one strip
+# Snake through bands of one strip: band by band from the bottom, and along
+# each band in x, west to east and east to west in turn. The registers are
+# sorted along the band first and then, stably, by band. The two sorts stood
+# the other way round up to run F9, which ordered each chain by x alone and
+# took every hop between far bands: 1.42 m of scan wire on F9's block
+# (median hop 218 um, 3,657 hops over 100 um), against about 0.13 m in this
+# order on the same placement (median 20 um, 53 over 100 um).
 proc snake {registers band_height} {
     set ordered {}
     foreach register $registers {
@@ -61,7 +67,7 @@ proc snake {registers band_height} {
         set key [expr {$band % 2 ? -$x : $x}]
         lappend ordered [list $inst $band $key]
     }
-    return [lmap item [lsort -integer -index 2 [lsort -integer -index 1 $ordered]] {lindex $item 0}]
+    return [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] {lindex $item 0}]
 }
 
 set chains {}
@@ -95,6 +101,7 @@ proc port_net {name} {
 }
 
 set lengths {}
+set hops {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set members [lindex $chains $chain]
     set guard 0
@@ -103,11 +110,17 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
 
     lassign [port_net "scan_in\[$chain\]"] in_port previous
+    set last {}
     foreach inst $members {
         set scan_data [$inst findITerm SCD]
         $scan_data disconnect
         $scan_data connect $previous
         set previous [[$inst findITerm Q] getNet]
+        set here [$inst getLocation]
+        if {[llength $last]} {
+            lappend hops [expr {(abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])) / double($dbu)}]
+        }
+        set last $here
     }
 
     # scan_out was tied low, directly or through a port buffer
@@ -141,6 +154,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     lappend lengths [llength $members]
 }
 puts "scan: chains of $lengths registers"
+set hops [lsort -real $hops]
+puts [format "scan: hops between registers %.0f um in all, median %.1f um, longest %.1f um, %d over 100 um" \
+    [tcl::mathop::+ {*}$hops] [lindex $hops [expr {[llength $hops] / 2}]] [lindex $hops end] \
+    [llength [lmap hop $hops {expr {$hop > 100.0 ? 1 : [continue]}}]]]
 
 # ------------------------------------------------------------------------------
 # Scan input buffers
