@@ -87,6 +87,31 @@ proc group_centre {group} {
     return [list $x $y]
 }
 
+# Clock drivers join no group, so the legalizer moves those that stand in the
+# exclusive ring region out of it. A driver whose clock pins all belong to the
+# ring group, such as the leaf buffer of u_tile2_slot1's read-data registers
+# inside the region, joins that group, so that it stays beside its registers:
+# pushed out to the region's edge, clk_leaf_205 drove one register 345 um
+# away on F8b's block (0.288 ns at ss, 175 ps at tt at sign-off).
+set ring_joined 0
+proc join_ring {inst} {
+    set group [[ord::get_db_block] findGroup ring_group]
+    if {$group eq "NULL" || [$inst getGroup] ne "NULL"} return
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} return
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set owner [[$iterm getInst] getGroup]
+        if {$owner eq "NULL" || [$owner getName] ne "ring_group"} return
+        incr loads
+    }
+    if {$loads} {
+        $group addInst $inst
+        incr ::ring_joined
+    }
+}
+
 # The registers of the core clock's two links (peak records and point cloud);
 # the ring clock's are one small group beside its pins.
 set port_patterns {pk_* pc_*}
@@ -140,6 +165,7 @@ foreach gate $gates {
         }
         $copy setLocation {*}[group_centre $group]
         $copy setPlacementStatus PLACED
+        join_ring $copy
         lappend leaf_nets [$net getName]
         incr index
     }
@@ -168,6 +194,7 @@ foreach group [split_loads $loads $leaf_size [expr {100 * $dbu}]] {
     }
     $buffer setLocation {*}[group_centre $group]
     $buffer setPlacementStatus PLACED
+    join_ring $buffer
     lappend leaf_nets [$net getName]
     incr index
 }
@@ -324,6 +351,7 @@ proc split_clock_net {driver suffix} {
     set y [expr {round(($y + [tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved]) / 2)}]
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+    join_ring $copy
 }
 
 # The slow-corner limit keeps register clock pins under about 0.13 ns at the
@@ -455,10 +483,61 @@ source flow/clock_window.tcl
 source flow/clock_macros.tcl
 
 estimate_parasitics -placement
+# Tree buffers of the builder that drive ring-group clock pins only join the
+# group too, before they are legalized.
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+        join_ring $inst
+    }
+}
+puts "cts: $ring_joined clock drivers joined the ring region"
+
 # The tree builder may put a buffer of clk inside the ring region, which is
 # exclusive; the legalizer then moves it out by up to half the region's width
 # (240 um), beyond its default of 500 sites (230 um).
 detailed_placement -max_displacement {1000 1000}
+
+# A clock buffer whose clock pins are still over the split limit once
+# legalized is sized up, which keeps its site. Splitting (trial T20) and
+# moving the buffer towards its load (trial T23) had changed nothing for
+# clk_leaf_205, since the legalizer put it back on the region's edge.
+estimate_parasitics -placement
+set sized_up 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set sized {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sky130_fd_sc_hd__clkbuf_* $master]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set worst 0.0
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || [get_property $pin clocks] eq ""} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $split_slew} continue
+        set bigger [dict get {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4
+                              sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+                              sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+                              sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+                              sky130_fd_sc_hd__clkbuf_16 {}} $master]
+        if {$bigger eq ""} continue
+        lappend sized [list $inst $bigger]
+        puts [format "cts: size up %s to %s, slew %.3f ns" [$inst getName] $bigger $worst]
+    }
+    if {![llength $sized]} break
+    foreach entry $sized {
+        lassign $entry inst bigger
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+    }
+    incr sized_up [llength $sized]
+    estimate_parasitics -placement
+}
+if {$sized_up} {
+    detailed_placement -max_displacement {1000 1000}
+}
 
 # ------------------------------------------------------------------------------
 # Propagated constraints
