@@ -456,8 +456,11 @@ macro is deselected.
 Every flip-flop is scanned. Chains 0 to 6 hold the ``clk`` domain and are
 balanced in length, and chain 7 holds the ``ring_clk`` domain, so no chain
 crosses clocks. No chain ends on the first stage of a synchronizer. The flow
-replaces flops by scan flops and stitches the chains by location. In the RTL
-``scan_out`` is tied low and ``scan_in`` is not read.
+replaces flops by scan flops and stitches the chains by location: each chain
+of ``clk`` takes a vertical strip of the core and snakes through it in bands
+40 um high, along each band west to east and east to west in turn, so that a
+register's scan input is fed by a neighbour (median hop about 20 um). In the
+RTL ``scan_out`` is tied low and ``scan_in`` is not read.
 
 11.3 Clock gating
 -----------------
@@ -585,7 +588,11 @@ two stages.
   ungated register is driven by a ``clkbuf_4`` with at most 10 registers
   within 100 um. A copy takes the gate's clock, enable and test enable, so
   the function is unchanged. With one tree behind each gate, the list banks
-  were clocked up to 1.76 ns after the engine (run F6).
+  were clocked up to 1.76 ns after the engine (run F6). A leaf driver or
+  tree buffer whose registers all belong to the ring group stays inside the
+  exclusive ring region with them: pushed out to its edge, one leaf buffer
+  drove its register 345 um away (run F9). A clock buffer still over the
+  split limit once legalized is sized up.
 * Balance: each cluster is judged by the mean arrival at its registers at
   the slow corner and brought to the arrival that 85% of the clusters reach,
   an early cluster by a delay element in front of its driver and a late one
