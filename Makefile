@@ -172,7 +172,7 @@ $(BUILD)/groute.inputs: $(SETTINGS) flow/session.tcl flow/groute.tcl $(FLOW_SDC)
 $(BUILD)/route.inputs: $(SETTINGS) flow/session.tcl flow/droute.tcl $(FLOW_SDC) $(BUILD)/groute.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(BUILD)/eco.inputs: $(SETTINGS) flow/session.tcl flow/extract.tcl flow/eco.tcl $(FLOW_SDC) $(BUILD)/route.odb FORCE
+$(BUILD)/eco.inputs: $(SETTINGS) flow/session.tcl flow/extract.tcl flow/eco.tcl flow/eco_slew.tcl $(FLOW_SDC) $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/final.inputs: $(SETTINGS) flow/session.tcl flow/finish.tcl flow/gds.py $(FLOW_SDC) $(VIEWS) $(BUILD)/eco.odb FORCE
@@ -196,7 +196,9 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 extract = $(call run,DATABASE=$(BUILD)/$(1).odb CORNER=$(2) SPEF=$(BUILD)/$(1)_$(2).spef $(OPENROAD) flow/extract.tcl,extract_$(1)_$(2))
 
 # The last setup, hold and electrical misses are repaired on extracted
-# parasitics, and the antenna rounds follow the routing
+# parasitics, and the antenna rounds follow the routing. The slew misses
+# that the rounds leave are then repaired on the block's own extraction, and
+# a block that this repair writes is extracted again.
 $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef &: $(BUILD)/eco.inputs
 	$(call extract,route,slow)
 	$(call extract,route,fast)
@@ -204,6 +206,10 @@ $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef &: $(BUILD)/eco.i
 	@grep "^eco:" $(BUILD)/eco.log
 	$(call extract,eco,slow)
 	$(call extract,eco,fast)
+	$(call run,$(OPENROAD) flow/eco_slew.tcl,eco_slew)
+	@grep "^eco_slew:" $(BUILD)/eco_slew.log
+	@if grep -q "^eco_slew: block written" $(BUILD)/eco_slew.log; then \
+	    $(call extract,eco,slow); $(call extract,eco,fast); fi
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/final.inputs
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)
