@@ -198,7 +198,9 @@ extract = $(call run,DATABASE=$(BUILD)/$(1).odb CORNER=$(2) SPEF=$(BUILD)/$(1)_$
 # The last setup, hold and electrical misses are repaired on extracted
 # parasitics, and the antenna rounds follow the routing. The slew misses
 # that the rounds leave are then repaired on the block's own extraction, and
-# a block that this repair writes is extracted again.
+# a block that this repair writes is extracted again. A second pass takes
+# the few nets whose new repeaters were sized without parasitics: in trial
+# T26 one pass took F11's 94 pins over the limit at ss to 8.
 $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef &: $(BUILD)/eco.inputs
 	$(call extract,route,slow)
 	$(call extract,route,fast)
@@ -206,10 +208,12 @@ $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef &: $(BUILD)/eco.i
 	@grep "^eco:" $(BUILD)/eco.log
 	$(call extract,eco,slow)
 	$(call extract,eco,fast)
-	$(call run,$(OPENROAD) flow/eco_slew.tcl,eco_slew)
-	@grep "^eco_slew:" $(BUILD)/eco_slew.log
-	@if grep -q "^eco_slew: block written" $(BUILD)/eco_slew.log; then \
-	    $(call extract,eco,slow); $(call extract,eco,fast); fi
+	@for pass in 1 2; do \
+	    $(call run,$(OPENROAD) flow/eco_slew.tcl,eco_slew_$$pass); \
+	    grep "^eco_slew:" $(BUILD)/eco_slew_$$pass.log; \
+	    grep -q "^eco_slew: block written" $(BUILD)/eco_slew_$$pass.log || break; \
+	    $(call extract,eco,slow); $(call extract,eco,fast); \
+	done
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/final.inputs
 	$(call run,$(OPENROAD) flow/finish.tcl,finish)

@@ -9,8 +9,9 @@
 # and data nets of 700 to 800 um with up to 33 diodes, a few weak drivers, and
 # one clock net. This stage reads the ECO stage's block with its extracted
 # parasitics, as sign-off does, and repairs only the signal nets that are
-# still over 90% of the limit at any corner: every other net is held, so no
-# other wire moves. A clock net over it has its far loads moved to a copy of
+# still over 90% of the limit at any corner, to 30% below it: every other
+# net is held, so no other wire moves. With a margin of 10%, trial T26 left
+# three of them at 0.50 ns. A clock net over it has its far loads moved to a copy of
 # its buffer. Long nets among them get repeaters every 300 um on their
 # estimated route. The changed cells are legalized, their nets routed again,
 # and an antenna round follows where the reroute breaks the rule. The block
@@ -116,7 +117,7 @@ foreach inst [$block getInsts] {
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 global_route -start_incremental
-if {[dict size $repair_nets] && [catch {repair_design -max_wire_length 300 -slew_margin 10 -cap_margin 10 -verbose} message]} {
+if {[dict size $repair_nets] && [catch {repair_design -max_wire_length 300 -slew_margin 30 -cap_margin 10 -verbose} message]} {
     puts "eco_slew: electrical repair stopped: $message"
 }
 foreach net $held {
