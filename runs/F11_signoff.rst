@@ -103,4 +103,134 @@ F11 is ``make signoff`` in a clean clone of ed2d854 at 8 threads. Its
 synthesis, floorplan, power grid and placement were taken from F10's clone
 (1a70c6b), whose inputs to those stages are the same files by content; the
 stamps of the flow therefore left them as they were, and F11 built the
-tree and every later stage itself.
+tree and every later stage itself. Its ``make signoff`` was stopped when it
+reached the changed revision's steps, which ran in clone E9 of the same
+commit on F11's final database (section 5).
+
+=====================================  ===============  ===============  ============
+Stage                                  F9               F11              F11 time
+=====================================  ===============  ===============  ============
+Placement, setup / hold (ns)           n/a              +0.111 / +0.065  13 min (F10)
+Tree, setup / hold (ns)                -0.003 / +0.095  +0.025 / +0.098  4 min
+Global route wire                      7.13 m           4.66 m
+Global route diodes                    11,311           1,654
+Global route, setup / hold (ns)        (T21 -0.311)     +0.388 / +0.087  12 min
+Detailed route, markers by pass        118,493 ... 885  50,979 ... 0     27 min
+                                                        (10 passes)
+Antenna nets after detailed route      386              104
+Routed, extracted, setup / hold (ns)   -2.030 / +0.091  +0.487 / +0.073
+ECO stage cells changed                817              51               20 min
+ECO antenna rounds                     1 (4 markers)    2 and 4 buffers
+Routed wire, final                     about 6.2 m      3.73 m
+=====================================  ===============  ===============  ============
+
+The base revision took about 2 h from synthesis to the end of its own
+steps (placement from F10 13 min, tree to final GDS 65 min, sign-off 29
+min, own steps 11 min), against about 5 h 20 min for F9.
+
+Sign-off gave SIGNOFF FAIL with 22 checks passed, and every failure but one
+was a pending row with nothing left under it: setup, clock-pin slew,
+capacitance, antennas, routing, LVS and DRC now pass.
+
+==============================  ======================  ======================
+Figure                          F9                      F11
+==============================  ======================  ======================
+Setup func ss / tt / ff (ns)    -0.520 / +1.980 /       +0.490 / +2.278 /
+                                +2.768                  +2.953
+Hold func ss / tt / ff (ns)     +0.454 / +0.188 /       +0.431 / +0.176 /
+                                +0.095                  +0.084
+Setup shift ss (ns)             +1.769                  +2.768
+Hold shift ss / tt / ff (ns)    +0.394 / +0.162 /       +0.311 / +0.119 /
+                                +0.080                  +0.056
+Clock-pin slew, tt              175.3 ps                122.2 ps
+Slew pins over, ss / tt         1,159 / 620             94 / 2
+Capacitance pins over, ss       2                       0
+Antenna nets                    45                      0
+Router markers, DRC, LVS        2, 1, 1 short           0, 0, clean
+Port registers (sign-off)       not taken here          0.321 ns
+Utilization, no fill            54.43%                  52.26%
+Power, IR drop                  87.6 mW, 0.21%          84.9 mW, 0.21%
+==============================  ======================  ======================
+
+The clock report reads insertion of ``clk`` 2.955 to 3.619 ns at ss with
+0.665 ns of skew (F9 3.246 to 4.199 ns, 0.953 ns), list bank to engine
+0.497 / 0.272 / 0.168 ns at ss / tt / ff (F9 0.449 / 0.238 / 0.151 ns), and
+the macro clock pins -0.217 to +0.169 ns from the registers' mean. Scan
+shift of the final netlist, the four-state check, the flow's timing, the
+floorplan and density checks (engine 45.6%, ring node 21.6%), the trace
+compare and the hand-off views all passed.
+
+The 94 slew pins lie on 11 nets, 83 of them antenna diode pins: SRAM
+address and data nets of 700 to 800 um driven by placement or repair
+buffers with up to 33 diodes, two weak drivers (``o21ai_2`` on a ``din0``
+pin, ``o21ai_4``), and the clock net ``clknet_3_1_0_clk``, whose
+``clkbuf_16`` drives five buffers within 180 um and two 500 and 900 um away
+by the south macro row (0.57 ns at ss on their inputs). The ECO stage's
+repair found 67 nets and mended most; its antenna rounds then rerouted
+others over the limit.
+
+5 The changed revision on F11's block (run E9)
+==============================================
+
+E9 ran the changed revision's steps of ed2d854 (``make eco-route``,
+``eco-signoff``, ``eco-check``, ``eco-check-fails``, ``eco-scan-shift``)
+in a clone of its own, with ``ECO_START`` naming F11's final database, at 6
+threads. The stage added 356 cells and planned 3,206 nets again (538 of the
+patch, 2,668 existing ones through 307 gcells); its own estimate read
++0.191 ns of setup and -0.026 ns of hold. The detailed route went from
+14,503 markers to 0 in about 10 passes (E5 on F8's block: 79,453 and still
+22,702 after 5), the two antenna rounds left 4 antenna nets, and the
+finishing stage read -3.422 ns of setup.
+
+Sign-off of ``bsu_eco`` gave SIGNOFF FAIL with 26 checks passed. Routing,
+DRC, LVS, equivalence, ``frozen`` (36 clock-tree changes allowed for the
+new flops), the gate-level runs, IR drop and the goal on changed cells
+pass; ``eco-check`` (7 macros, 48,462 met4 supply shapes, 36 new flops on
+existing leaves, chains of 770 and 154), its failing copy and the scan
+shift of the changed netlist pass. These fail:
+
+* setup func ss -3.422 ns on 10 endpoints (TNS -11.98 ns), from
+  ``u_buffer_ctrl.record_width_window[2][3]`` to ``u_halo_engine.u_floor[0]``;
+* slew: 1,341 pins at ss (worst ``u_tile0_slot0.u_macro/din0[0]`` 7.6 ns)
+  and capacitance 67 pins (the SRAM ``dout1[0]`` pins drive 269 fF of the
+  patch's new loads against 27.56 fF), since the stage repairs only sizes
+  and a few buffers on the patch's own nets to stay within 400 cells;
+* clock-pin slew 453.9 ps at tt on 57 pins: the new flops on existing leaf
+  nets overload those leaves;
+* 4 antenna nets, the ``dout1[0]`` nets on met4 at new gates.
+
+Hold passes: +0.229 / +0.032 / +0.005 ns at ss / tt / ff in both modes.
+
+6 Slew repair after the antenna rounds (trial T26)
+==================================================
+
+``flow/eco_slew.tcl`` (67c2253, 7d983b9) reads the ECO stage's block with
+its extracted parasitics, takes the nets with a pin over 90% of the limit,
+holds every other net, repairs those with repeaters every 300 um and a
+margin, moves the far loads of a clock net over the limit to a copy of its
+buffer, routes the changes, runs an antenna round where needed, and writes
+the block back only with no marker and no more antenna nets. Trials on a
+copy of F11's ECO block, each followed by extraction with sign-off's rules
+and the count of pins over 0.5 ns at ss:
+
+========================================  =======  ===========  ===========
+Trial                                     Cells    Pins over    Router,
+                                                   at ss        antennas
+========================================  =======  ===========  ===========
+F11 as run                                n/a      94           0, 0
+T24: ECO stage's repair with 400 um       1,229    stopped      n/a
+wires, all nets
+T25: ECO stage's repair at 30% margin,    3,830    stopped      n/a
+600 um wires, all nets
+T26: selected signal nets, 10% margin     27       13           0, 0
+T26c: and the clock-net copies            29       7            0, 0
+T26d: selected nets at 30% margin         43       8            0, 0
+T26d, second pass on its extraction       9        0            0, 0
+========================================  =======  ===========  ===========
+
+T24 and T25 changed over a thousand cells and were stopped; the repair
+stays with the nets that miss. In T26c the flow's timing read func setup
++0.409 ns at ss and hold +0.049 ns at ff. What T26d leaves is on the
+outputs of its own repeaters, sized without parasitics, so the stage runs
+a second time on the re-extracted block (7d983b9); on T26d's block that
+pass took 6 nets with 9 cells, and no pin was left over the limit.

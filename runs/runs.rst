@@ -95,6 +95,20 @@ T22    ac1ec74    antenna round    n/a       n/a       n/a       n/a       2    
 E5     a53e6ff    ECO patch        +0.012    0.000     +0.040    0         n/a    n/a         4,599 nets planned again
 E5     a53e6ff    detailed route   n/a       n/a       n/a       n/a       22.7k  n/a         stopped after 5 passes
 E7     a53e6ff    ECO patch        -1.637    -2.2      -0.270    3,805     n/a    n/a         smaller set, not taken
+E8     a53e6ff    detailed route   n/a       n/a       n/a       n/a       83.6k  n/a         stopped, stitch fault found
+F10    1a70c6b    placement        +0.111    0.000     +0.065    n/a       n/a    n/a         scan chains in band order
+T23    1a70c6b    clock tree       -0.003    -0.003    +0.095    n/a       n/a    n/a         move far leaf buffer, no
+T23e   ed2d854    clock tree       +0.044    0.000     +0.098    n/a       n/a    n/a         ring-group clock drivers
+F11    ed2d854    global route     +0.388    0.000     +0.087    0         n/a    n/a         4.66 m, 1,654 diodes
+F11    ed2d854    ECO              +0.487    0.000     +0.073    n/a       0      n/a         2 rounds, 0 antenna nets
+F11    ed2d854    sign-off         +0.490    0.000     +0.311 s  n/a       0      550,542     only slew open, 94 pins
+E9     ed2d854    ECO patch        +0.191    0.000     -0.026    0         n/a    n/a         3,206 nets planned again
+E9     ed2d854    sign-off         -3.422    -11.98    +0.005    n/a       0      n/a         bsu_eco routed, FAIL
+T24    ed2d854    ECO              n/a       n/a       n/a       n/a       n/a    n/a         400 um wires, 1,229 cells
+T25    ed2d854    ECO              n/a       n/a       n/a       n/a       n/a    n/a         30% margin, 3,830 cells
+T26    67c2253    slew repair      +0.490    0.000     +0.078    n/a       0      n/a         25 nets, 94 to 13 pins
+T26c   67c2253    slew repair      +0.409    0.000     +0.049    n/a       0      n/a         clock copies, 7 pins
+T26d   7d983b9    slew repair      n/a       n/a       n/a       n/a       0      n/a         two passes, 0 pins
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
@@ -120,3 +134,6 @@ The records below give cause, fix and figures of each run.
 * F8 Clean run with the leaf-driven clock tree, its sign-off and the ECO
   stage's routing fault, with F8b
 * F9 Clean run with the ECO stage's antenna rounds, and trial T20
+* F11 Clean run with the scan chains in band order and the ring-region
+  tree, with F10, trials T23 to T26, and the changed revision on F11's
+  block (E8, E9)
