@@ -133,14 +133,14 @@ every model and are estimates, with the 10% derate that sign-off applies to
 cells with only a typical view. The SDC files source ``/opt/signoff/sdc.tcl``
 for the port budgets, which count from the mean clock arrival.
 
-The views were last written from the routed block of run F8 (a clean
-``make signoff`` of commit 09157b1, resumed at its ECO stage with 2ab0f7c),
-which is not signed off: setup misses by 6.454 ns at the slow corner, since
-the ECO stage's incremental route took some repair nets on long detours, and
-slew, capacitance and antenna misses remain (run record F8); its routing,
-LVS and DRC are clean. Setup and hold slack of the block in those views' own
-sessions: -6.454 ns and +0.469 ns at ss_100C_1v60, +1.675 ns and +0.196 ns
-at tt_025C_1v80, +2.680 ns and +0.094 ns at ff_n40C_1v95. In F8 the port
-registers of ``clk`` stand within 0.246 ns of the clock's mean arrival at
-ss and its macros' clock pins within 0.269 ns of it, so a top can time the
-port budgets against the mean. They serve a first top-level floorplan and timing budget only.
+The views of ``bsu`` were last written from the routed block of run F12 (a
+clean ``make signoff`` of commit 7d983b9), whose sign-off passes with no
+pending row (run record F11). Setup and hold slack of the block in those
+views' own sessions: +0.409 ns and +0.391 ns at ss_100C_1v60, +2.298 ns and
++0.120 ns at tt_025C_1v80, +2.973 ns and +0.049 ns at ff_n40C_1v95. The
+port registers of ``clk`` stand within sign-off's window around the clock's
+mean arrival in both modes at every corner, and its macros' clock pins
+within 0.239 ns of it at ss, so a top can time the port budgets against the
+mean. The changed revision ``bsu_eco`` is not signed off: its views, where
+written, carry its setup, slew and clock-pin slew misses (README, open
+items) and serve floorplanning and budgeting only.

@@ -234,3 +234,86 @@ stays with the nets that miss. In T26c the flow's timing read func setup
 outputs of its own repeaters, sized without parasitics, so the stage runs
 a second time on the re-extracted block (7d983b9); on T26d's block that
 pass took 6 nets with 9 cells, and no pin was left over the limit.
+
+7 Run F12
+=========
+
+F12 is ``make signoff`` from a clean clone of 67c2253 at 8 threads, with
+7d983b9 (the slew repair's margin and second pass) pulled into the clone
+during detailed routing. Since make had read the Makefile of 67c2253, the
+run was stopped once detailed routing had ended and started again in the
+same clone; every stage up to detailed routing stood unchanged by content,
+and the run went on from the ECO stage's extraction with the Makefile and
+scripts of 7d983b9. Its stages up to the ECO stage gave F11's figures
+exactly (global route +0.388 ns, ECO stage 51 cells, two antenna rounds and
+4 buffers, 0 markers and 0 antenna nets). The slew repair then ran as in
+trial T26d: 25 signal nets and 2 clock nets with 43 cells in its first
+pass, 6 nets with 9 cells in its second, no router marker and no antenna
+net after either.
+
+Sign-off (``signoff run signoff/bsu.toml --record`` in ``make signoff``)
+failed only on the pending rows that nothing failed under any more: slew,
+capacitance, setup, clock-pin slew, antennas, routing, DRC and LVS all
+pass. F12's own steps all passed; its ``make signoff`` was stopped when it
+reached the changed revision's steps, which ran in clone E10 (section 8).
+With the base revision's rows removed from the pending list (1423dc4),
+sign-off ran again on F12's layout in the same clone (F12b, with
+``--record``) and gave SIGNOFF PASS for ``bsu`` with 29 checks passed (not
+applicable: lock, frozen, levels, faults, record). The port registers of
+``clk`` stand 0.343 / 0.174 / 0.108 ns from the mean at ss / tt / ff in
+func and 0.343 / 0.183 / 0.113 ns in shift, none over.
+
+==============================  =================  =================
+Figure                          F11                F12
+==============================  =================  =================
+Setup func ss / tt / ff (ns)    +0.490 / +2.278 /  +0.409 / +2.261 /
+                                +2.953             +2.947
+Hold func ss / tt / ff (ns)     +0.431 / +0.176 /  +0.391 / +0.120 /
+                                +0.084             +0.049
+Setup shift ss (ns)             +2.768             +2.769
+Hold shift ss / tt / ff (ns)    +0.311 / +0.119 /  +0.311 / +0.119 /
+                                +0.056             +0.049
+Slew pins over at ss / tt       94 / 2             0 / 0
+Clock-pin slew, tt              122.2 ps           122.2 ps
+Skew of clk at ss               0.665 ns           0.712 ns
+List bank to engine, ss         0.497 ns           0.568 ns
+Macro clock pins at ss          -0.217 to +0.169   -0.239 to +0.054
+Utilization, no fill            52.26%             52.27%
+Power, IR drop                  84.9 mW, 0.21%     84.9 mW, 0.21%
+==============================  =================  =================
+
+The flow's timing equals sign-off's in every mode and corner. The hand-off
+views' sessions read setup +0.409 / +2.298 / +2.973 ns and hold +0.391 /
++0.120 / +0.049 ns at ss / tt / ff. The clock-net copies of the slew repair
+moved two far branches of the tree by a buffer's placement, and the skew
+figures that the specification sets for the tree (section 12.6), which
+sign-off does not judge, moved further from their targets: 0.712 ns against
+0.6 ns for ``clk``, and 0.568 ns against 0.3 ns from list bank to engine.
+Hold at ff fell from +0.084 to +0.049 ns.
+
+8 The changed revision on F12's block (run E10)
+===============================================
+
+E10 ran the changed revision's steps of 7d983b9 in a clone of its own with
+``ECO_START`` naming F12's final database, at 6 threads, with the pending
+list of 1423dc4 copied in: ``make eco-route``, ``eco-signoff``,
+``eco-check``, ``eco-check-fails``, ``eco-scan-shift`` and
+``eco-handoff``. The stage added 356 cells and planned 3,209 nets again
+(new cells within 13.8 um of their start); its estimates read setup
++0.061 ns and hold -0.026 ns. The detailed route converged to 0 markers,
+the antenna rounds left 5 antenna nets, and the finishing stage read setup
+-3.170 ns. The stage took 3 minutes, the route and its rounds 27, the
+finishing stage and GDS 2.
+
+Sign-off of ``bsu_eco`` gave SIGNOFF FAIL with 26 checks passed: setup
+func ss -3.170 ns (10 endpoints, TNS -10.82 ns, the width-window path), a
+hold miss of 0.456 ps at ff in both modes on one scan input
+(``u_regs.amp_table[29][9]`` to ``u_buffer_ctrl.state[2][0]``), 1,249 slew
+and 65 capacitance pins at ss, 57 clock pins at 463.9 ps at tt, and 5
+antenna nets (the ``dout1[0]`` nets and one existing net planned again,
+``_24763_`` on met3). Routing, DRC, LVS, equivalence, ``frozen``, the
+gate-level runs and the 400-cell goal pass. ``eco-check``, its failing copy
+and the scan shift of the changed netlist pass, and the hand-off views were
+written (setup -3.170 / +2.294 / +2.971 ns and hold +0.214 / +0.022 /
+-0.000 ns in their sessions at ss / tt / ff). The hold miss had no pending
+row in that run; the pending list now carries it.

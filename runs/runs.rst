@@ -109,6 +109,10 @@ T25    ed2d854    ECO              n/a       n/a       n/a       n/a       n/a  
 T26    67c2253    slew repair      +0.490    0.000     +0.078    n/a       0      n/a         25 nets, 94 to 13 pins
 T26c   67c2253    slew repair      +0.409    0.000     +0.049    n/a       0      n/a         clock copies, 7 pins
 T26d   7d983b9    slew repair      n/a       n/a       n/a       n/a       0      n/a         two passes, 0 pins
+F12    7d983b9    slew repair      +0.409    0.000     +0.049    n/a       0      n/a         two passes, 0 slew pins
+F12    7d983b9    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     only stale pending rows
+F12b   1423dc4    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     SIGNOFF PASS, 29 passed
+E10    7d983b9    sign-off         -3.170    -10.82    -0.0005   n/a       0      n/a         bsu_eco on F12, FAIL
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
@@ -134,6 +138,6 @@ The records below give cause, fix and figures of each run.
 * F8 Clean run with the leaf-driven clock tree, its sign-off and the ECO
   stage's routing fault, with F8b
 * F9 Clean run with the ECO stage's antenna rounds, and trial T20
-* F11 Clean run with the scan chains in band order and the ring-region
-  tree, with F10, trials T23 to T26, and the changed revision on F11's
-  block (E8, E9)
+* F11 Clean runs with the scan chains in band order, the ring-region tree
+  and the slew repair (F10 to F12, F12b signed off), trials T23 to T26, and
+  the changed revision on F9's, F11's and F12's blocks (E8 to E10)
