@@ -151,7 +151,7 @@ and the steps on the sources in a second one beside it, within 15 cores. Each
 step writes its log to `build/ci/`, and the end of a failed step's log is
 printed. It also runs the changed revision's model checks, bench, mutants
 and coverage, its early sign-off run on its synthesized netlist, and its
-checks that must fail. From a clean clone of 406b306 it took 18 min 46 s
+checks that must fail. From a clean clone of 26c0fd1 it took 20 min 24 s
 with an empty HOME, beside an 8-thread flow run (27 steps passed). The block is flat, so sign-off timing is already flat timing.
 
 `make signoff` rebuilds the block to GDS and runs, one after the other,
