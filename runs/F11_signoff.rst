@@ -316,4 +316,7 @@ gate-level runs and the 400-cell goal pass. ``eco-check``, its failing copy
 and the scan shift of the changed netlist pass, and the hand-off views were
 written (setup -3.170 / +2.294 / +2.971 ns and hold +0.214 / +0.022 /
 -0.000 ns in their sessions at ss / tt / ff). The hold miss had no pending
-row in that run; the pending list now carries it.
+row in that run; the pending list now carries it. With the pending list
+of 26c0fd1 copied into E10's clone, sign-off on the same layout (E10b)
+gave SIGNOFF OPEN for ``bsu_eco`` with 27 checks passed, open antenna,
+slack, clocks and electrical, and nothing failed.

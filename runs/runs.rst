@@ -113,6 +113,7 @@ F12    7d983b9    slew repair      +0.409    0.000     +0.049    n/a       0    
 F12    7d983b9    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     only stale pending rows
 F12b   1423dc4    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     SIGNOFF PASS, 29 passed
 E10    7d983b9    sign-off         -3.170    -10.82    -0.0005   n/a       0      n/a         bsu_eco on F12, FAIL
+E10b   26c0fd1    sign-off         -3.170    -10.82    -0.0005   n/a       0      n/a         OPEN, 27 passed
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.

@@ -64,8 +64,10 @@ drop and the 400-cell goal pass, and `make eco-check`, its failing copy and
 the scan shift of the changed netlist pass; setup, slew, capacitance, clock
 pin slew and 4 antenna nets miss (table, open items). On F12's block (run E10, the base of the hand-off) it gave SIGNOFF
 FAIL with 26 checks passed: the same misses, and a hold miss of 0.5 ps at
-ff on one scan input, now listed as well. Its routed database, GDS and
-hand-off views exist (`make eco-route`, `make eco-handoff`).
+ff on one scan input, now listed as well; with the pending list of
+26c0fd1, sign-off on the same layout gives SIGNOFF OPEN with 27 checks
+passed and nothing failed (run E10b). Its routed database, GDS and hand-off
+views exist (`make eco-route`, `make eco-handoff`).
 
 | Target | Limit | `bsu` measured | Run, commit | `bsu_eco` measured (run E10 on F12's block, 7d983b9) |
 |---|---|---|---|---|
