@@ -178,9 +178,12 @@ runs that cover them are those of the changed revision's testbench
        of 0, which the halo rule gave only for a larger scale.
      - High
      - The floor acts whenever the scale is equal to or larger than the old
-       amplitude. Stage M compares the two and registers the result in
-       ``u_floor``, and stage U ORs it into amplitude bit 0 (specification
-       6.1, 15.2, 15.7).
+       amplitude, which is when the new amplitude is 0. Stage U tests the
+       new amplitude for zero and ORs the floor into amplitude bit 0
+       (specification 6.1, 15.2, 15.6, 15.7). The first fix compared the
+       scale with the old amplitude in stage M and registered the result in
+       ``u_floor``; that compare missed setup on the routed changed
+       revision (run F14) and was replaced.
      - Case ``window`` in ``+test=sticky`` of the changed revision, whose
        generator also requires a floor that misses the equal case to change
        an output word; model self-check
@@ -195,9 +198,10 @@ runs that cover them are those of the changed revision's testbench
        ``bsu_buffer_ctrl`` against its own text.
      - High
      - Every netlist change is listed by module, including the six port-0
-       bit-0 gates and the six port-1 capture flops: 36 flops, about 270
-       cells. The chains and the cell budget are recounted (specification
-       15.7, 15.8).
+       bit-0 gates and the six port-1 capture flops: 36 flops and about 270
+       cells at the review, 32 flops and about 210 cells since the width
+       check and the floor moved to stage U. The chains and the cell budget
+       are recounted (specification 15.7, 15.8).
      - Cases ``window`` and ``window_wide``, whose expected words need the
        bit written, read back and output; equivalence of the ECO netlist
        with the patched RTL in the changed revision's sign-off
@@ -236,7 +240,7 @@ runs that cover them are those of the changed revision's testbench
        or two chains whose strips hold the engine, which grow 12 to 24 flops
        longer than the others.
      - Low
-     - The 36 flops are shared among chains 0 to 6 so that their lengths
+     - The new flops are shared among chains 0 to 6 so that their lengths
        still differ by at most one flop (specification 15.8).
      - Scan shift simulation of the changed revision's final netlist
    * - DR-24

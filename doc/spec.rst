@@ -759,9 +759,9 @@ then keeps the kept slot from reading as a return brought to 0.
 
 Both widths are the 6-bit pulse widths of tile words. The candidate's width is
 that of its own word when its walk starts, as for its range. The slot's width
-is that of the word read for this update. For both slots, stage M compares
-the two widths and compares the scale with the slot's amplitude, and
-registers both results, so stage U only applies them.
+is that of the word read for this update. For both slots, stage U compares
+the two widths from the word as registered in ``u_word``, beside the
+subtraction, and finds the floor by a zero test of the new amplitude.
 
 The update of a matching slot in stage U is given below. A slot that is not
 eligible or does not match is not written, as in ``bsu``.
@@ -829,16 +829,26 @@ outcome at the ports, by the same rule as for the thresholds.
 
 The rule changes the inputs of the U-stage endpoints ``write_data0``,
 ``write_data1`` and ``kill_valid``. The removed bit and the kill take an AND
-with ``u_width_match`` behind the threshold compare, and the attenuated bit
+with the width match behind the threshold compare, and the attenuated bit
 takes an AND-OR behind the same compare. Amplitude bit 0 takes an OR with
-``u_floor``. That bit is on the recurrence of section 6.4, since the next
-update of the return reads it, and its path grows by one gate after the
-subtraction. The width check and the floor compare are made in stage M and
-registered, so stage U gains no compare. Stage M gains the floor compare
-behind the multiplier of the scale, on the path into ``u_floor``. The setup
-slack of both stages in ``bsu`` is to be recorded from its sign-off run, and
-the changed revision must meet setup at the slow corner with the same
-targets.
+the floor, which is a zero test of the new amplitude behind the subtraction.
+That bit is on the recurrence of section 6.4, since the next update of the
+return reads it, and its path grows by the zero test and one gate after the
+subtraction; in ``bsu`` that path has about 3.6 ns left at the slow corner.
+The width check reads ``u_word`` and ``cand_width`` at the start of stage U
+and is done before the threshold compare, so it adds no gate to the
+threshold compare's path beyond the AND. Stage M gains nothing but the
+candidate width's load.
+
+An earlier form of the change made the width check and a floor compare of
+the scale with the old amplitude in stage M and registered them in
+``u_width_match`` and ``u_floor``. The floor compare sat behind the
+multiplier of the scale, and on the routed changed revision it missed setup
+at the slow corner by 1.153 ns (run F14), where stage U had the slack; its
+two 13-bit compares also took about 120 of the 400 changed cells. Stage U
+reads the same values a cycle later: ``cand_width`` changes only when an own
+word leaves stage M, and an own word is never updated, so the word in stage
+U always meets the candidate width of the walk that read it.
 
 The attenuated bit travels in the tile word beside the amplitude, so the next
 update of a return reads both as the previous update wrote them. The closest
@@ -884,12 +894,12 @@ macros                        bit 0
 ``bsu_halo_engine``           Bit 0 of the buffer select of ``word[0]`` and    M       0
                               ``word[1]``
 ``bsu_halo_engine``           ``cand_width``, loaded with ``cand_range``       M       6
-``bsu_halo_engine``           ``u_width_match``, from two 7-bit compares of    U       2
-                              each slot's width against ``cand_width`` and
-                              the window
-``bsu_halo_engine``           ``u_floor``, from a 13-bit compare of the scale  U       2
-                              with each slot's amplitude, a nonzero
-                              threshold and a width outside the window
+``bsu_halo_engine``           The width match, two 7-bit compares of each      U       0
+                              slot's width in ``u_word`` against
+                              ``cand_width`` and the window
+``bsu_halo_engine``           The floor, a zero test of each slot's new        U       0
+                              amplitude, a nonzero threshold and a width
+                              outside the window
 ``bsu_halo_engine``           ``u_word[0][0]`` and ``u_word[1][0]``, the       U       2
                               attenuated bit as read
 ``bsu_halo_engine``           ``write_data0[0]`` and ``write_data1[0]``, the   W       2
@@ -898,18 +908,18 @@ macros                        bit 0
                               ``write_data1[1]`` (removed),
                               ``write_data0[9]``, ``write_data1[9]``
                               (amplitude bit 0) and ``kill_valid``
-Total                                                                                  36
+Total                                                                                  32
 ============================  ===============================================  ======  =====
 
 The drain needs no change. The port-0 capture register of bit 0 and
 ``pc_data`` bits 0 and 32 are in the netlist of ``bsu``, since synthesis
 cannot see that the macros hold 0 there.
 
-The scale, the slots' amplitudes and the slots' widths that stage M compares
-are on the nets at the D pins of ``u_scale``, ``u_word[s][21:9]`` and
-``u_word[s][8:3]``, whose registers keep their names in the frozen netlist.
-The ECO connects its compares to those nets, so the multiplier of the scale is
-not copied.
+The slots' widths that stage U compares are the outputs of
+``u_word[s][8:3]``, and the new amplitudes that the floor tests are the nets
+at the D pins of ``write_data0[21:9]`` and ``write_data1[21:9]``, whose
+registers keep their names in the frozen netlist. The ECO connects its logic
+to those nets, so the subtraction is not copied.
 
 15.8 ECO limits
 ---------------
@@ -932,23 +942,26 @@ not use enable flops.
 =================================================================  =====
 Function                                                           Cells
 =================================================================  =====
-Flops                                                              36
+Flops                                                              32
 Load multiplexers of the 28 flops with an enable                   28
-Width checks: three 7-bit additions (``cand_width`` plus the       110
+Width checks: three 7-bit additions (``cand_width`` plus the       90
 window is shared) and four 7-bit compares
-Floor compares (two of 13 bits) and the nonzero-threshold test     55
+Floor zero tests (two of 13 bits) and the nonzero-threshold test   20
 Window select, bit-0 buffer selects and the candidate's width      18
 select
 Register decode and read-back                                      8
 Port-0 bit-0 gates                                                 6
 Stage U gates                                                      8
-Total                                                              about 270
+Total                                                              about 210
 =================================================================  =====
 
-That leaves about 130 of the 400 for setup and hold repair and for the cells
-that legalization moves. None of the added logic is on a critical path, so
-the ECO stage maps it for area and not with the delay script of the flow's
-synthesis, which uses larger adders and compares.
+The ECO stage maps the patch to 189 gates and the 32 flops (run E15). That
+leaves about 175 of the 400 for setup and hold repair, for buffers on the
+nets of ``bsu`` that the patch loads and for the cells that legalization
+moves. The earlier form with the floor compare in stage M took 303 gates and
+36 flops, and its repair ran out of the limit (run F14). The added logic is
+mapped for area, but for the floor behind the subtraction, which is mapped
+for delay; neither uses the flow's larger adders and compares.
 
 Each new flop takes a clock leaf of the registers of its unit on the same
 clock or clock gate: ``cfg_width_window`` joins the configuration registers on
@@ -978,7 +991,7 @@ cell of ``bsu`` held, and repairs hold, all within the limit of 400 changed
 cells. New cells count as added whatever their size, so sizing them costs
 nothing of the limit; a buffer costs one.
 
-The 36 new flops are shared among the ``clk`` chains 0 to 6 so that the
+The 32 new flops are shared among the ``clk`` chains 0 to 6 so that the
 chains' lengths still differ by at most one flop, as in ``bsu``. Each new
 flop is stitched next to the nearest scan flop of the chain that it is given,
 so no chain crosses clocks, and chain 7 is unchanged. It takes the scan-enable

@@ -7,10 +7,10 @@
 # patched netlist are found by name and need no line.
 
 # Halo engine, stage W
-u_halo_engine.write_data0[1]$*    Removed bit, now the threshold compare AND u_width_match
-u_halo_engine.write_data1[1]$*    Removed bit, now the threshold compare AND u_width_match
-u_halo_engine.write_data0[9]$*    Amplitude bit 0, now ORed with u_floor
-u_halo_engine.write_data1[9]$*    Amplitude bit 0, now ORed with u_floor
+u_halo_engine.write_data0[1]$*    Removed bit, now the threshold compare AND the width match
+u_halo_engine.write_data1[1]$*    Removed bit, now the threshold compare AND the width match
+u_halo_engine.write_data0[9]$*    Amplitude bit 0, now ORed with the floor
+u_halo_engine.write_data1[9]$*    Amplitude bit 0, now ORed with the floor
 u_halo_engine.kill_valid[*]$*     Kill only for a slot that the width rule removes
 
 # Register ring read-back

@@ -14,7 +14,7 @@ $macro setLocation [expr {$x + 10 * $dbu}] $y
 $macro setPlacementStatus FIRM
 
 # A new flop moved onto a clock net of its own
-set flop [$block findInst {u_halo_engine.u_floor\[0\]$_DFF_P_}]
+set flop [$block findInst {u_halo_engine.cand_width\[0\]$_DFFE_PP_}]
 set clock [odb::dbNet_create $block eco_damage_clock]
 [$flop findITerm CLK] disconnect
 [$flop findITerm CLK] connect $clock

@@ -28,17 +28,13 @@ module bsu_eco_logic (
   input  logic              m_own,
   input  logic              cand_slot,
   input  logic [5:0]        cand_width,
-  input  logic [12:0]       scale,
-  input  logic [1:0][12:0]  word_amplitude,
   input  logic [1:0][5:0]   word_width,
   output logic [5:0]        cand_width_next,
-  output logic [1:0]        width_match,
-  output logic [1:0]        floor_needed,
 
   // Stages U and W
   input  logic [1:0]        u_attenuated,
-  input  logic [1:0]        u_width_match,
-  input  logic [1:0]        u_floor,
+  input  logic [1:0][5:0]   u_word_width,
+  input  logic [1:0][12:0]  new_amplitude,
   input  logic [1:0]        removed,
   input  logic [1:0]        amplitude_bit0,
   input  logic [1:0]        kill,
@@ -56,6 +52,8 @@ module bsu_eco_logic (
   logic [6:0]  width_high;
   logic [7:0]  width_low;
   logic [12:0] threshold;
+  logic [1:0]  width_match;
+  logic [1:0]  floor_needed;
 
   // --------------------------------------------------------------------------
   // Window register and read-back
@@ -77,7 +75,7 @@ module bsu_eco_logic (
   assign bundle_rdata_next = bundle_rdata | ({4{window_read}} & width_window);
 
   // --------------------------------------------------------------------------
-  // Stage M
+  // Tile record and stage M
   // --------------------------------------------------------------------------
 
   // Buffer 3 does not exist. The synthesized netlist reads it as buffer 2,
@@ -100,26 +98,31 @@ module bsu_eco_logic (
 
   assign cand_width_next = (m_valid && m_own) ? word_width[cand_slot] : cand_width;
 
-  // Both bounds of the window come from the candidate alone, so the two
-  // slots share them. A negative lower bound admits every width.
-  assign width_high = {1'b0, cand_width} + 7'(window);
-  assign width_low  = {2'b0, cand_width} - 8'(window);
-
-  for (genvar s = 0; s < 2; s++) begin : g_slot
-    assign width_match[s]  = ({1'b0, word_width[s]} <= width_high)
-                          && (width_low[7] || (width_low[6:0] <= {1'b0, word_width[s]}));
-    assign floor_needed[s] = (scale >= word_amplitude[s]) && !width_match[s] && (threshold != 13'd0);
-  end
-
   // --------------------------------------------------------------------------
   // Stages U and W
   // --------------------------------------------------------------------------
 
+  // The width rule reads the word as registered in u_word, with the
+  // candidate width of its walk (cand_width changes only behind an own word,
+  // which is never updated). Both bounds of the window come from the
+  // candidate alone, so the two slots share them. A negative lower bound
+  // admits every width.
+  assign width_high = {1'b0, cand_width} + 7'(window);
+  assign width_low  = {2'b0, cand_width} - 8'(window);
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    assign width_match[s]  = ({1'b0, u_word_width[s]} <= width_high)
+                          && (width_low[7] || (width_low[6:0] <= {1'b0, u_word_width[s]}));
+    // new_amplitude is the subtraction's result of the netlist of bsu, so
+    // the floor is a zero test behind it
+    assign floor_needed[s] = (new_amplitude[s] == 13'd0) && !width_match[s] && (threshold != 13'd0);
+  end
+
   // removed and kill arrive as the base's threshold compare, so the rule only
   // gates them with the width match
-  assign removed_next        = removed & u_width_match;
-  assign kill_next           = kill & u_width_match;
-  assign attenuated_next     = u_attenuated | (removed & ~u_width_match);
-  assign amplitude_bit0_next = amplitude_bit0 | u_floor;
+  assign removed_next        = removed & width_match;
+  assign kill_next           = kill & width_match;
+  assign attenuated_next     = u_attenuated | (removed & ~width_match);
+  assign amplitude_bit0_next = amplitude_bit0 | floor_needed;
 
 endmodule

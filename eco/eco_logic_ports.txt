@@ -9,8 +9,9 @@
 # brackets runs as the port's range does.
 #
 # The logic that an input marked delay reaches is mapped for delay, the rest
-# for area. The floor compare follows the scale's multiplier, whose D nets at
-# u_scale have about 1.3 ns left at the slow corner in the start database.
+# for area. The floor's zero test follows the subtraction of stage U, whose
+# results (the D nets of write_data0 and write_data1, bits 21 to 9) have
+# about 3.6 ns left at the slow corner.
 
 # Register ring
 core_reset                      d     u_cdc.u_core_reset_sync.meta
@@ -40,22 +41,17 @@ m_valid                         q     u_halo_engine.m_valid
 m_own                           q     u_halo_engine.m_own
 cand_slot                       q     u_halo_engine.cand_slot
 cand_width[5:0]                 q     u_halo_engine.cand_width[5:0]
-scale[12:0]                     d     u_halo_engine.u_scale[12:0]      delay
-word_amplitude[12:0]            d     u_halo_engine.u_word[0][21:9]
-word_amplitude[25:13]           d     u_halo_engine.u_word[1][21:9]
 word_width[5:0]                 d     u_halo_engine.u_word[0][8:3]
 word_width[11:6]                d     u_halo_engine.u_word[1][8:3]
 cand_width_next[5:0]            d     u_halo_engine.cand_width[5:0]
-width_match[0]                  d     u_halo_engine.u_width_match[0]
-width_match[1]                  d     u_halo_engine.u_width_match[1]
-floor_needed[0]                 d     u_halo_engine.u_floor[0]
-floor_needed[1]                 d     u_halo_engine.u_floor[1]
 
 # Stages U and W
 u_attenuated[0]                 q     u_halo_engine.u_word[0][0]
 u_attenuated[1]                 q     u_halo_engine.u_word[1][0]
-u_width_match[1:0]              q     u_halo_engine.u_width_match[1:0]
-u_floor[1:0]                    q     u_halo_engine.u_floor[1:0]
+u_word_width[5:0]               q     u_halo_engine.u_word[0][8:3]
+u_word_width[11:6]              q     u_halo_engine.u_word[1][8:3]
+new_amplitude[12:0]             d     u_halo_engine.write_data0[21:9]   delay
+new_amplitude[25:13]            d     u_halo_engine.write_data1[21:9]   delay
 removed[0]                      d     u_halo_engine.write_data0[1]
 removed[1]                      d     u_halo_engine.write_data1[1]
 amplitude_bit0[0]               d     u_halo_engine.write_data0[9]

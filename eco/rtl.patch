@@ -22,23 +22,14 @@
  
    // Walk bounds
    logic [4:0]       cand_row;
-@@ -119,6 +114,8 @@
-   logic [5:0]       window;
-   logic [1:0]       eligible;
-   logic [1:0]       in_window;
-+  logic [1:0]       width_match;
-+  logic [1:0]       floor_needed;
-   logic [12:0]      scale;
- 
-   // Stage U
-@@ -126,9 +123,14 @@
+@@ -126,9 +121,14 @@
    logic [8:0]       u_addr;
    logic [31:0]      u_word    [2];
    logic [1:0]       u_match;
-+  logic [1:0]       u_width_match;
-+  logic [1:0]       u_floor;
++  logic [1:0]       width_match;
    logic [12:0]      u_scale;
    logic [12:0]      new_amplitude [2];
++  logic [1:0]       floor_needed;
 +  logic [12:0]      kept_amplitude [2];
 +  logic [1:0]       below;
    logic [1:0]       removed;
@@ -46,42 +37,31 @@
  
    // Stage W
    logic             w_valid;
-@@ -324,6 +326,14 @@
-     assign eligible[s]  = (word[s][21:9] != 13'd0) && !word[s][1] && !(m_center && (cand_slot == 1'(s)));
-     assign in_window[s] = ({1'b0, word[s][31:22]} <= {1'b0, cand_range} + 11'(window))
-                        && ({1'b0, cand_range} <= {1'b0, word[s][31:22]} + 11'(window));
-+    assign width_match[s] = ({1'b0, word[s][8:3]} <= {1'b0, cand_width} + 7'(width_window))
-+                         && ({1'b0, cand_width} <= {1'b0, word[s][8:3]} + 7'(width_window));
-+  end
-+
-+  // A slot that the scale empties and the width rule keeps is written with
-+  // amplitude 1. The compare is made here so that stage U only ORs it in.
-+  for (genvar s = 0; s < 2; s++) begin : g_floor
-+    assign floor_needed[s] = (scale >= word[s][21:9]) && !width_match[s] && (remove_threshold != 13'd0);
-   end
- 
-   // --------------------------------------------------------------------------
-@@ -346,9 +356,17 @@
+@@ -346,9 +346,21 @@
      u_scale   <= scale;
    end
  
-+  always_ff @(posedge gated_clk) begin
-+    u_width_match <= width_match;
-+    u_floor       <= floor_needed;
-+  end
-+
++  // The width rule reads the word as registered. cand_width changes only
++  // when an own word leaves stage M, and an own word is never updated, so
++  // stage U sees the candidate width of the walk that read the word. The
++  // compare runs beside the subtraction, and the floor takes a zero test of
++  // its result: a slot that the scale empties and the width rule keeps is
++  // written with amplitude 1.
    for (genvar s = 0; s < 2; s++) begin : g_update
 -    assign new_amplitude[s] = (u_word[s][21:9] > u_scale) ? u_word[s][21:9] - u_scale : 13'd0;
 -    assign removed[s]       = (new_amplitude[s] < remove_threshold);
++    assign width_match[s]    = ({1'b0, u_word[s][8:3]} <= {1'b0, cand_width} + 7'(width_window))
++                            && ({1'b0, cand_width} <= {1'b0, u_word[s][8:3]} + 7'(width_window));
 +    assign new_amplitude[s]  = (u_word[s][21:9] > u_scale) ? u_word[s][21:9] - u_scale : 13'd0;
-+    assign kept_amplitude[s] = {new_amplitude[s][12:1], new_amplitude[s][0] | u_floor[s]};
++    assign floor_needed[s]   = (new_amplitude[s] == 13'd0) && (remove_threshold != 13'd0) && !width_match[s];
++    assign kept_amplitude[s] = {new_amplitude[s][12:1], new_amplitude[s][0] | floor_needed[s]};
 +    assign below[s]          = (new_amplitude[s] < remove_threshold);
-+    assign removed[s]        = below[s] && u_width_match[s];
-+    assign attenuated[s]     = u_word[s][0] || (below[s] && !u_width_match[s]);
++    assign removed[s]        = below[s] && width_match[s];
++    assign attenuated[s]     = u_word[s][0] || (below[s] && !width_match[s]);
    end
  
    // --------------------------------------------------------------------------
-@@ -370,8 +388,8 @@
+@@ -370,8 +382,8 @@
    // Only matching slots are written, so the update assumes a match
    always_ff @(posedge gated_clk) begin
      write_addr  <= u_addr;

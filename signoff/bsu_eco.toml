@@ -28,14 +28,12 @@ except = [
     "u_buffer_ctrl.record_width_window*",
     "u_tile*_slot*.dout1_q[0]*",
     "u_halo_engine.cand_width*",
-    "u_halo_engine.u_width_match*",
-    "u_halo_engine.u_floor*",
     "u_halo_engine.u_word[0][0]*",
     "u_halo_engine.u_word[1][0]*",
     "u_halo_engine.write_data0[0]*",
     "u_halo_engine.write_data1[0]*",
 ]
-reason = "The 36 flops of the width rule are new sinks on existing clock leaves. Synthesis of bsu removed them, since each had a constant input or no load there."
+reason = "The 32 flops of the width rule are new sinks on existing clock leaves. Synthesis of bsu removed them, since each had a constant input or no load there."
 
 # Instances added, resized or moved by the ECO
 [[goal]]
