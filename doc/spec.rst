@@ -915,6 +915,15 @@ The drain needs no change. The port-0 capture register of bit 0 and
 ``pc_data`` bits 0 and 32 are in the netlist of ``bsu``, since synthesis
 cannot see that the macros hold 0 there.
 
+The patch writes the width check as the distance between the two widths
+against the window, which equals the RTL's two compares of each width
+against the other plus the window. The distance comes from registers at the
+start of stage U, and the window, which comes through the tile record's
+select, meets only a 4-bit compare; in run E15, with the RTL's form, the
+window's path through the additions missed setup into amplitude bit 0 by
+0.56 ns. Sign-off's equivalence check holds the patched netlist to the
+patched RTL.
+
 The slots' widths that stage U compares are the outputs of
 ``u_word[s][8:3]``, and the new amplitudes that the floor tests are the nets
 at the D pins of ``write_data0[21:9]`` and ``write_data1[21:9]``, whose
@@ -955,10 +964,11 @@ Stage U gates                                                      8
 Total                                                              about 210
 =================================================================  =====
 
-The ECO stage maps the patch to 189 gates and the 32 flops (run E15). That
-leaves about 175 of the 400 for setup and hold repair, for buffers on the
-nets of ``bsu`` that the patch loads and for the cells that legalization
-moves. The earlier form with the floor compare in stage M took 303 gates and
+The ECO stage maps the patch to 209 gates and the 32 flops (run E17; 189
+gates in run E15, whose width check followed the RTL's two additions of the
+window, see below). That leaves about 150 of the 400 for setup and hold
+repair, for buffers on the nets of ``bsu`` that the patch loads and for the
+cells that legalization moves. The earlier form with the floor compare in stage M took 303 gates and
 36 flops, and its repair ran out of the limit (run F14). The added logic is
 mapped for area, but for the floor behind the subtraction, which is mapped
 for delay; neither uses the flow's larger adders and compares.
@@ -981,7 +991,14 @@ where a net that a macro drives counts at the macro's pin and with sixteen
 times the weight of another, so that the cell that reads an SRAM output
 stands at the pin, and a new flop's clock leaf counts 32 times, so that the
 flop stands by the leaf's driver (trial E14: 35 um from it at the median and
-121 um at most, against 120 and 605 um with the weight of other nets). After the detailed route, a repair on the extracted block
+121 um at most, against 120 and 605 um with the weight of other nets). A
+new cell's input on a net of ``bsu`` then takes the copy of that net, behind
+the base flow's buffers, with a pin nearest the cell's estimated place, each
+buffer below the net's root counting as 50 um, and the places are estimated
+again (run E17: 56 inputs moved, by 71 um at the median). In run E15 the
+merged ``read1_issued`` register drove the new read-data muxes' selects at
+all six tiles from its own output at 2.84 ns of slew, beside buffered copies
+of it at each tile. After the detailed route, a repair on the extracted block
 (two passes, each followed by extraction) sizes up every new cell that drives
 a net over 90% of the slew limit or over its capacitance limit, gives each
 net of ``bsu`` that drives new loads over the limit one buffer beside its

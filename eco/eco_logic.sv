@@ -49,8 +49,8 @@ module bsu_eco_logic (
   logic        window_addressed;
   logic        window_read;
   logic [3:0]  window;
-  logic [6:0]  width_high;
-  logic [7:0]  width_low;
+  logic [1:0][6:0] width_difference;
+  logic [1:0][5:0] width_distance;
   logic [12:0] threshold;
   logic [1:0]  width_match;
   logic [1:0]  floor_needed;
@@ -104,15 +104,16 @@ module bsu_eco_logic (
 
   // The width rule reads the word as registered in u_word, with the
   // candidate width of its walk (cand_width changes only behind an own word,
-  // which is never updated). Both bounds of the window come from the
-  // candidate alone, so the two slots share them. A negative lower bound
-  // admits every width.
-  assign width_high = {1'b0, cand_width} + 7'(window);
-  assign width_low  = {2'b0, cand_width} - 8'(window);
-
+  // which is never updated). The RTL's two compares against the widths plus
+  // the window are written here as the distance between the widths against
+  // the window: the distance is taken from registers at the start of stage
+  // U, and the window, which comes through the tile record's select, meets
+  // only a 4-bit compare. In run E15 the window's path through the RTL's
+  // additions, on long wires, missed setup into amplitude bit 0 by 0.56 ns.
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    assign width_match[s]  = ({1'b0, u_word_width[s]} <= width_high)
-                          && (width_low[7] || (width_low[6:0] <= {1'b0, u_word_width[s]}));
+    assign width_difference[s] = {1'b0, u_word_width[s]} - {1'b0, cand_width};
+    assign width_distance[s]   = width_difference[s][6] ? 6'(-width_difference[s]) : width_difference[s][5:0];
+    assign width_match[s]      = (width_distance[s][5:4] == 2'b00) && (width_distance[s][3:0] <= window);
     // new_amplitude is the subtraction's result of the netlist of bsu, so
     // the floor is a zero test behind it
     assign floor_needed[s] = (new_amplitude[s] == 13'd0) && !width_match[s] && (threshold != 13'd0);

@@ -248,84 +248,203 @@ proc pin_place {iterm} {
     return [centre [$owner getBBox]]
 }
 
-# Fixed part of each net: sum and count of its existing places, and its new cells
-set fixed [dict create]
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $fixed [$net getId]]} continue
-        set movable {}
-        set drivers {}
-        set loads {}
-        foreach other [$net getITerms] {
-            set owner [$other getInst]
-            if {[dict exists $new_ids [$owner getId]]} {
-                lappend movable [$owner getId]
-            } elseif {[$other isOutputSignal]} {
-                lappend drivers [pin_place $other]
-                if {[[$owner getMaster] isBlock] && ![dict exists $weights [$net getName]]} {
-                    dict set weights [$net getName] $macro_weight
-                }
-                dict set drive_weights [$net getName] [drive_weight [$owner getMaster]]
-                if {[$net getSigType] eq "CLOCK"} {
-                    dict set weights [$net getName] $clock_weight
-                }
-            } else {
-                lappend loads [pin_place $other]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            lappend [expr {[$bterm getIoType] eq "INPUT" ? "drivers" : "loads"}] [centre [$bterm getBBox]]
-        }
-        set places [expr {[llength $drivers] ? $drivers : $loads}]
-        lassign {0 0} sum_x sum_y
-        foreach place $places {
-            incr sum_x [lindex $place 0]
-            incr sum_y [lindex $place 1]
-        }
-        dict set fixed [$net getId] [list $sum_x $sum_y [llength $places] $movable]
+
+# A base net often reaches the die through buffers that the base flow's
+# repair put on it, and each of their output nets carries the same value. A
+# new cell's input takes the copy of its net with a pin nearest the cell's
+# estimated place, where each buffer below the net's root counts as 50 um, so
+# that the new wire stays short. In run E15 one register (the merged
+# read1_issued of the tiles) drove the new read-data muxes' selects at all
+# six tiles from its own output, at 2.84 ns of slew, beside buffered copies
+# of it at each tile; 143 nets were over the slew or capacitance limit after
+# sizing and the buffers took the rest of the 400 cells.
+proc transparent {inst} {
+    if {[dict exists $::new_ids [$inst getId]]} {
+        return 0
     }
+    return [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
-set estimate [dict create]
-for {set pass 0} {$pass < 30} {incr pass} {
-    set totals [dict create]
-    dict for {id value} $fixed {
-        lassign $value sum_x sum_y count movable
-        foreach other $movable {
-            if {![dict exists $estimate $other]} continue
-            lassign [dict get $estimate $other] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
-        dict set totals $id [list $sum_x $sum_y $count]
     }
-    foreach inst $added {
-        set id [$inst getId]
-        set own [expr {[dict exists $estimate $id] ? [dict get $estimate $id] : {}}]
-        lassign {0.0 0.0 0.0} total_x total_y nets
+    return "NULL"
+}
+
+# The net's root above its buffers, and every copy below it with its depth
+proc copies_of {net} {
+    set root $net
+    for {set up 0} {$up < 16} {incr up} {
+        set driver [net_driver $root]
+        if {$driver eq "NULL" || ![transparent [$driver getInst]]} break
+        set root [[[$driver getInst] findITerm A] getNet]
+        if {$root eq "NULL"} {
+            return [list [list $net 0]]
+        }
+    }
+    set result {}
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lappend result $item
+        lassign $item copy depth
+        foreach iterm [$copy getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "A"
+                && [transparent $inst]} {
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL" && [$out getSigType] eq "SIGNAL"} {
+                    lappend queue [list $out [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $result
+}
+
+proc tap_cost {net depth x y} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        if {[dict exists $::new_ids [[$iterm getInst] getId]]} continue
+        lassign [pin_place $iterm] px py
+        set distance [expr {(abs($px - $x) + abs($py - $y)) / double([$::block getDbUnitsPerMicron])}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    return [expr {$best + 50.0 * $depth}]
+}
+
+proc retap {estimate} {
+    set moved 0
+    set gains {}
+    foreach inst $::added {
+        if {![dict exists $estimate [$inst getId]]} continue
+        lassign [dict get $estimate [$inst getId]] x y
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || ![dict exists $totals [$net getId]]} continue
-            lassign [dict get $totals [$net getId]] sum_x sum_y count
-            if {[llength $own]} {
-                set sum_x [expr {$sum_x - [lindex $own 0]}]
-                set sum_y [expr {$sum_y - [lindex $own 1]}]
-                incr count -1
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+            if {[[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [dict exists $::new_ids [[$driver getInst] getId]]} continue
+            set copies [copies_of $net]
+            if {[llength $copies] < 2} continue
+            set own ""
+            set best ""
+            foreach item $copies {
+                lassign $item copy depth
+                set cost [tap_cost $copy $depth $x $y]
+                if {$cost eq ""} continue
+                if {$copy eq $net} {
+                    set own $cost
+                }
+                if {$best eq "" || $cost < [lindex $best 1]} {
+                    set best [list $copy $cost]
+                }
             }
-            if {$count <= 0} continue
-            set weight [expr {[dict exists $weights [$net getName]] ? [dict get $weights [$net getName]] : 1}]
-            if {[dict exists $drive_weights [$net getName]]} {
-                set weight [expr {$weight * [dict get $drive_weights [$net getName]]}]
+            if {$own eq "" || $best eq "" || [lindex $best 1] > $own - 20.0} continue
+            attach $iterm [lindex $best 0]
+            lappend gains [expr {$own - [lindex $best 1]}]
+            incr moved
+        }
+    }
+    set gains [lsort -real $gains]
+    puts [format "eco_stage: %d inputs moved to a nearer copy of their net (gain median %.0f um, largest %.0f um)" \
+        $moved [expr {$moved ? [lindex $gains [expr {$moved / 2}]] : 0}] [expr {$moved ? [lindex $gains end] : 0}]]
+}
+
+# The places are estimated, the inputs take their nearest copies, and the
+# places are estimated again with them.
+foreach placement_round {1 2} {
+    # Fixed part of each net: sum and count of its existing places, and its new cells
+    set fixed [dict create]
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $fixed [$net getId]]} continue
+            set movable {}
+            set drivers {}
+            set loads {}
+            foreach other [$net getITerms] {
+                set owner [$other getInst]
+                if {[dict exists $new_ids [$owner getId]]} {
+                    lappend movable [$owner getId]
+                } elseif {[$other isOutputSignal]} {
+                    lappend drivers [pin_place $other]
+                    if {[[$owner getMaster] isBlock] && ![dict exists $weights [$net getName]]} {
+                        dict set weights [$net getName] $macro_weight
+                    }
+                    dict set drive_weights [$net getName] [drive_weight [$owner getMaster]]
+                    if {[$net getSigType] eq "CLOCK"} {
+                        dict set weights [$net getName] $clock_weight
+                    }
+                } else {
+                    lappend loads [pin_place $other]
+                }
             }
-            set total_x [expr {$total_x + $weight * double($sum_x) / $count}]
-            set total_y [expr {$total_y + $weight * double($sum_y) / $count}]
-            set nets [expr {$nets + $weight}]
+            foreach bterm [$net getBTerms] {
+                lappend [expr {[$bterm getIoType] eq "INPUT" ? "drivers" : "loads"}] [centre [$bterm getBBox]]
+            }
+            set places [expr {[llength $drivers] ? $drivers : $loads}]
+            lassign {0 0} sum_x sum_y
+            foreach place $places {
+                incr sum_x [lindex $place 0]
+                incr sum_y [lindex $place 1]
+            }
+            dict set fixed [$net getId] [list $sum_x $sum_y [llength $places] $movable]
         }
-        if {$nets} {
-            dict set estimate $id [list [expr {$total_x / $nets}] [expr {$total_y / $nets}]]
+    }
+
+    set estimate [dict create]
+    for {set pass 0} {$pass < 30} {incr pass} {
+        set totals [dict create]
+        dict for {id value} $fixed {
+            lassign $value sum_x sum_y count movable
+            foreach other $movable {
+                if {![dict exists $estimate $other]} continue
+                lassign [dict get $estimate $other] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+            dict set totals $id [list $sum_x $sum_y $count]
         }
+        foreach inst $added {
+            set id [$inst getId]
+            set own [expr {[dict exists $estimate $id] ? [dict get $estimate $id] : {}}]
+            lassign {0.0 0.0 0.0} total_x total_y nets
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![dict exists $totals [$net getId]]} continue
+                lassign [dict get $totals [$net getId]] sum_x sum_y count
+                if {[llength $own]} {
+                    set sum_x [expr {$sum_x - [lindex $own 0]}]
+                    set sum_y [expr {$sum_y - [lindex $own 1]}]
+                    incr count -1
+                }
+                if {$count <= 0} continue
+                set weight [expr {[dict exists $weights [$net getName]] ? [dict get $weights [$net getName]] : 1}]
+                if {[dict exists $drive_weights [$net getName]]} {
+                    set weight [expr {$weight * [dict get $drive_weights [$net getName]]}]
+                }
+                set total_x [expr {$total_x + $weight * double($sum_x) / $count}]
+                set total_y [expr {$total_y + $weight * double($sum_y) / $count}]
+                set nets [expr {$nets + $weight}]
+            }
+            if {$nets} {
+                dict set estimate $id [list [expr {$total_x / $nets}] [expr {$total_y / $nets}]]
+            }
+        }
+    }
+
+    if {$placement_round == 1} {
+        retap $estimate
     }
 }
 
