@@ -979,8 +979,10 @@ clock or clock gate: ``cfg_width_window`` joins the configuration registers on
 ``dout1_q[0]`` joins the port-1 capture registers of its macro, and the engine
 flops join the leaves of the engine's clock gate that clock ``cand_range``,
 ``u_word`` and the write registers. Among those leaves it takes the one whose
-driver stands nearest its estimated place, where each load beyond 10 on the
-leaf (the base revision's leaves have 1 to 15) counts as 50 um of distance.
+driver stands nearest its estimated place, where each load beyond 8 on the
+leaf (the base revision's leaves have 1 to 15) counts as 100 um of distance
+(with 10 loads free and 50 um a load, run E15 put 9 new flops on one leaf,
+whose clock pins then read 0.278 ns at the slow corner).
 Taking the leaf of the nearest register instead put drivers up to 350 um from
 their new flops (run E10). No clock buffer or gate is added, resized or moved, and
 the slew at every new clock pin must stay within 0.25 ns at the slow corner,
