@@ -1013,7 +1013,13 @@ nothing of the limit; a buffer costs one.
 The 32 new flops are shared among the ``clk`` chains 0 to 6 so that the
 chains' lengths still differ by at most one flop, as in ``bsu``. Each new
 flop is stitched next to the nearest scan flop of the chain that it is given,
-so no chain crosses clocks, and chain 7 is unchanged. It takes the scan-enable
+so no chain crosses clocks, and chain 7 is unchanged. The patch chooses that
+flop at the new flop's estimated place; once the new cells are placed, the
+ECO stage moves each new flop, within its chain, ahead of the chain's flop
+nearest its placed location where that shortens its hop by 20 um or more,
+and joins the hop it leaves as ``bsu`` had it (trial E19: 17 flops moved,
+their hops 93 um shorter at the median). In trial E18, 50 of the 139 nets
+over the limits after sizing were scan hops of the new flops. It takes the scan-enable
 net of chains 0 to 6 whose driver stands nearest, where each load beyond 20
 (the base revision's nets have 1 to 22) counts as 50 um of distance; in run
 E10 each new flop took its chain neighbour's, and two of those nets ended

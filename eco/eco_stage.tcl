@@ -494,6 +494,86 @@ puts [format "eco_stage: new cells legalized within %.1f um (median %.1f um)" \
     [lindex $moves end] [lindex $moves [expr {[llength $moves] / 2}]]]
 
 # ------------------------------------------------------------------------------
+# Scan chains stitched again at the placed flops
+# ------------------------------------------------------------------------------
+
+# The patch splices each new flop into its chain ahead of the chain's scan
+# flop nearest its estimated place. Placement then pulls the flop to its
+# clock leaf, so the splice can leave long scan hops on weak flop outputs: in
+# run E18, 50 of the 139 nets over the limits after sizing were such hops.
+# Each new flop now moves, within its chain, ahead of the chain's flop of
+# bsu nearest its placed location, when that saves 20 um or more. The hop it
+# leaves is joined again as bsu had it, and the chains keep their lengths.
+set chain_of [dict create]
+set chain_members [dict create]
+set handle [open $build/base.txt]
+while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "register"} continue
+    set chain [lindex $fields end-1]
+    if {$chain eq "-"} continue
+    set name [lindex $fields 1]
+    dict set chain_of $name $chain
+    dict lappend chain_members $chain $name
+}
+close $handle
+
+proc scan_successor {flop} {
+    set out [[$flop findITerm Q] getNet]
+    if {$out eq "NULL"} {
+        return "NULL"
+    }
+    foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+set restitched 0
+set saved {}
+foreach flop $added {
+    if {[$flop findITerm SCD] eq "NULL"} continue
+    # Its chain is that of the first flop of bsu after it
+    set next [scan_successor $flop]
+    set base_next $next
+    for {set step 0} {$base_next ne "NULL" && ![dict exists $chain_of [$base_next getName]] && $step < 64} {incr step} {
+        set base_next [scan_successor $base_next]
+    }
+    if {$next eq "NULL" || $base_next eq "NULL" || ![dict exists $chain_of [$base_next getName]]} {
+        utl::error ECO 16 "new flop [$flop getName] is ahead of no scan flop of bsu"
+    }
+    set chain [dict get $chain_of [$base_next getName]]
+    lassign [centre [$flop getBBox]] x y
+    set best ""
+    foreach name [dict get $chain_members $chain] {
+        set member [$block findInst $name]
+        lassign [centre [$member getBBox]] mx my
+        set distance [expr {(abs($mx - $x) + abs($my - $y)) / double([$block getDbUnitsPerMicron])}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $member $distance]
+        }
+    }
+    lassign [centre [$next getBBox]] nx ny
+    set current [expr {(abs($nx - $x) + abs($ny - $y)) / double([$block getDbUnitsPerMicron])}]
+    lassign $best target distance
+    if {$target eq $next || $distance > $current - 20.0} continue
+    # Out of its place: its successor takes its scan input back
+    set scan_in  [[$flop findITerm SCD] getNet]
+    set scan_out [[$flop findITerm Q] getNet]
+    attach [$next findITerm SCD] $scan_in
+    # Into the new place, ahead of the target
+    attach [$flop findITerm SCD] [[$target findITerm SCD] getNet]
+    attach [$target findITerm SCD] $scan_out
+    incr restitched
+    lappend saved [expr {$current - $distance}]
+}
+set saved [lsort -real $saved]
+puts [format "eco_stage: %d new flops stitched again ahead of their chain's nearest flop (hop shorter by %.0f um at the median)" \
+    $restitched [expr {$restitched ? [lindex $saved [expr {$restitched / 2}]] : 0}]]
+
+# ------------------------------------------------------------------------------
 # Repair of the patch
 # ------------------------------------------------------------------------------
 
