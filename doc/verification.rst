@@ -330,27 +330,36 @@ The results below come from the changed revision's runs, each started as
 =====================================  =========================  ==============================================
 Check                                  Target                     Result
 =====================================  =========================  ==============================================
-Testbench                              ``eco-bench``              12 of 12 runs pass, ``bench_tile_cycles``
+Testbench                              ``eco-bench``              16 of 16 items pass, ``bench_tile_cycles``
                                                                   3,526, as in ``bsu``
 Mutants over all modules               ``eco-mutants``            29 of 30 and 19 of 20 caught, the draw and
                                                                   the two survivors of section 5
-Mutants over all modules, seed 2       ``eco-mutants``            26 of 30 and 20 of 20 caught
+Mutants over all modules, seed 2       ``eco-mutants``            26 of 30 and 20 of 20 caught (one of the 20
+                                                                  by a hang)
 Mutants of the changed modules         ``eco-mutants-changed``    29 of 30 and 20 of 20 caught
-Same, seeds 2 to 5                     ``eco-mutants-changed``    30 and 20, 29 and 19, 29 and 19, 28 and 18
+Same, seeds 2 to 5                     ``eco-mutants-changed``    30 and 20, 29 and 19, 29 and 19, 29 and 18
                                                                   caught
-Coverage                               ``eco-coverage``           Lines 99.66% (580 of 582), branches 98.66%
+Coverage                               ``eco-coverage``           Lines 99.65% (577 of 579), branches 98.66%
                                                                   (295 of 299), the four points of section 6
 Model                                  ``eco-model-check``        16 self-checks and 12 cases pass
 =====================================  =========================  ==============================================
 
+These figures come from runs at commit 2a6205a, where the width check and
+the floor moved to stage U (block specification, section 15.6); the draws
+differ from those of the earlier form, whose lines they no longer meet.
+
 The default draw is that of ``bsu`` and reaches no line of the patch. The
 target ``eco-mutants-changed`` therefore draws from ``bsu_halo_engine``,
 ``bsu_regs`` and the top alone, in a copy of the configuration that keeps
-every other module as written. Over its five seeds the draws hit each term of
-the floor, the candidate's width select, the amplitude and attenuated bit
-written in stage U, the kill, and the write and read decode of
-``WIDTH_WINDOW``. All were caught but the read decode, which was proved
-equivalent.
+every other module as written. Over its five seeds the draws hit both
+compares of the width check, the floor where amplitude bit 0 takes it, the
+candidate's width select, the amplitude and attenuated bit written in stage
+U, and the write and read decode of ``WIDTH_WINDOW``. All were caught but
+the read decode, which was proved equivalent. No draw reached the terms of
+the floor itself (the zero test and the nonzero threshold), so no mutant
+shows that the bench sees a fault there; the cases of section 8.2 that need
+the floor run on the RTL in the bench, and the generator shows that the
+model's faults of the floor change their outputs.
 
 The first draws left survivors in logic of ``bsu`` that the patched testbench
 now reaches: a write decode of one amplitude table entry (answered by reading
