@@ -915,9 +915,12 @@ The drain needs no change. The port-0 capture register of bit 0 and
 ``pc_data`` bits 0 and 32 are in the netlist of ``bsu``, since synthesis
 cannot see that the macros hold 0 there.
 
-The patch writes the width check as the distance between the two widths
+The patch writes the width check as the difference of the two widths
 against the window, which equals the RTL's two compares of each width
-against the other plus the window. The distance comes from registers at the
+against the other plus the window: for a difference d of 0 or more the match
+is d <= window, and for a negative one -d <= window, which is ~d < window, so
+the difference's bits are inverted by its sign and no negation is built (an
+exhaustive comparison over all widths and windows agrees). The distance comes from registers at the
 start of stage U, and the window, which comes through the tile record's
 select, meets only a 4-bit compare; in run E15, with the RTL's form, the
 window's path through the additions missed setup into amplitude bit 0 by
@@ -964,9 +967,9 @@ Stage U gates                                                      8
 Total                                                              about 210
 =================================================================  =====
 
-The ECO stage maps the patch to 209 gates and the 32 flops (run E17; 189
+The ECO stage maps the patch to 188 gates and the 32 flops (trial E20; 189
 gates in run E15, whose width check followed the RTL's two additions of the
-window, see below). That leaves about 150 of the 400 for setup and hold
+window, and 209 in trial E17 with the distance's negation built, see below). That leaves about 150 of the 400 for setup and hold
 repair, for buffers on the nets of ``bsu`` that the patch loads and for the
 cells that legalization moves. The earlier form with the floor compare in stage M took 303 gates and
 36 flops, and its repair ran out of the limit (run F14). The added logic is
@@ -989,11 +992,14 @@ the slew at every new clock pin must stay within 0.25 ns at the slow corner,
 the value at which the tree was built (section 12.6).
 
 The ECO stage places each new cell at the mean of the places of its nets,
-where a net that a macro drives counts at the macro's pin and with sixteen
-times the weight of another, so that the cell that reads an SRAM output
+where a net that a macro drives, or that drives a macro's input, counts at
+the macro's pin and with sixteen times the weight of another, so that the cell that reads an SRAM output
 stands at the pin, and a new flop's clock leaf counts 32 times, so that the
 flop stands by the leaf's driver (trial E14: 35 um from it at the median and
-121 um at most, against 120 and 605 um with the weight of other nets). A
+121 um at most, against 120 and 605 um with the weight of other nets). A place
+that falls inside a macro goes to the macro's nearest edge (trial E20: a
+read-data mux estimated below its SRAM pin had gone 480 um to the side in
+legalization; with this, no new cell moves more than 11.6 um). A
 new cell's input on a net of ``bsu`` then takes the copy of that net, behind
 the base flow's buffers, with a pin nearest the cell's estimated place, each
 buffer below the net's root counting as 50 um, and the places are estimated
@@ -1004,7 +1010,7 @@ of it at each tile. After the detailed route, a repair on the extracted block
 (two passes, each followed by extraction) sizes up every new cell that drives
 a net over 90% of the slew limit or over its capacitance limit, gives each
 net of ``bsu`` that drives new loads over the limit one buffer beside its
-driver for those loads, worst setup slack first, repairs the patch's nets that
+driving pin for those loads, worst setup slack first, repairs the patch's nets that
 sizing left over with repeaters, sizes the new cells for setup with every
 cell of ``bsu`` held, and repairs hold, all within the limit of 400 changed
 cells. New cells count as added whatever their size, so sizing them costs

@@ -310,7 +310,12 @@ foreach entry $base_order {
         lappend left_over $name
         continue
     }
-    lassign [$inst getLocation] x y
+    # Beside the driving pin: an SRAM's origin lies up to 480 um from its
+    # pins, and in trial E18 the buffer of u_tile0_slot0's dout1[0] stood at
+    # the macro's origin, 254 fF of wire from the pin (limit 27.56 fF)
+    set pin_box [$driver getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     incr buffers
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets $name] -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

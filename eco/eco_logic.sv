@@ -105,15 +105,19 @@ module bsu_eco_logic (
   // The width rule reads the word as registered in u_word, with the
   // candidate width of its walk (cand_width changes only behind an own word,
   // which is never updated). The RTL's two compares against the widths plus
-  // the window are written here as the distance between the widths against
-  // the window: the distance is taken from registers at the start of stage
-  // U, and the window, which comes through the tile record's select, meets
-  // only a 4-bit compare. In run E15 the window's path through the RTL's
-  // additions, on long wires, missed setup into amplitude bit 0 by 0.56 ns.
+  // the window are written here as the difference of the widths against
+  // the window: the difference is taken from registers at the start of
+  // stage U, and the window, which comes through the tile record's select,
+  // meets only a 4-bit compare. In run E15 the window's path through the
+  // RTL's additions, on long wires, missed setup into amplitude bit 0 by
+  // 0.56 ns. For a negative difference d, -d <= window is ~d < window, so
+  // the difference's bits are inverted by its sign and no negation is built.
   for (genvar s = 0; s < 2; s++) begin : g_slot
     assign width_difference[s] = {1'b0, u_word_width[s]} - {1'b0, cand_width};
-    assign width_distance[s]   = width_difference[s][6] ? 6'(-width_difference[s]) : width_difference[s][5:0];
-    assign width_match[s]      = (width_distance[s][5:4] == 2'b00) && (width_distance[s][3:0] <= window);
+    assign width_distance[s]   = width_difference[s][5:0] ^ {6{width_difference[s][6]}};
+    assign width_match[s]      = (width_distance[s][5:4] == 2'b00)
+                              && ((width_distance[s][3:0] < window)
+                                  || (!width_difference[s][6] && (width_distance[s][3:0] == window)));
     // new_amplitude is the subtraction's result of the netlist of bsu, so
     // the floor is a zero test behind it
     assign floor_needed[s] = (new_amplitude[s] == 13'd0) && !width_match[s] && (threshold != 13'd0);

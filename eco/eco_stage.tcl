@@ -386,6 +386,13 @@ foreach placement_round {1 2} {
                     }
                 } else {
                     lappend loads [pin_place $other]
+                    # A new cell that drives a macro's input stands at the
+                    # pin too: in trial E18 the new din0[0] gate of
+                    # u_tile2_slot0 stood 616 um from the pin, at 1.67 ns
+                    # of slew
+                    if {[[$owner getMaster] isBlock] && ![dict exists $weights [$net getName]]} {
+                        dict set weights [$net getName] $macro_weight
+                    }
                 }
             }
             foreach bterm [$net getBTerms] {
@@ -448,18 +455,53 @@ foreach placement_round {1 2} {
     }
 }
 
+# A place inside a macro goes to the macro's nearest edge, 3 um out. The
+# legalizer otherwise takes the nearest free site within its displacement
+# limit of 100 um in y: in trial E20 the new read-data mux of u_tile0_slot0,
+# estimated 100 um inside the SRAM below its dout1[0] pin on the top edge,
+# went 480 um to the side, where the pin's net then carried 254 fF (E18).
+set macro_boxes {}
+foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+        lappend macro_boxes [$other getBBox]
+    }
+}
+proc out_of_macros {x y} {
+    set margin [expr {3 * [$::block getDbUnitsPerMicron]}]
+    foreach box $::macro_boxes {
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves [list \
+            [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+            [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+            [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+            [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] -> x y
+        break
+    }
+    return [list $x $y]
+}
+
 set core [$block getCoreArea]
+set out_moved 0
 foreach inst $added {
     if {![dict exists $estimate [$inst getId]]} {
         utl::error ECO 15 "new cell [$inst getName] has no placed neighbour"
     }
     lassign [dict get $estimate [$inst getId]] x y
+    set place [out_of_macros $x $y]
+    if {$place ne [list $x $y]} {
+        incr out_moved
+        lassign $place x y
+        dict set estimate [$inst getId] $place
+    }
     set master [$inst getMaster]
     set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], round($x - [$master getWidth] / 2)))}]
     set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], round($y - [$master getHeight] / 2)))}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
+
+puts "eco_stage: $out_moved new cells estimated inside a macro put at its nearest edge"
 
 # Only the new cells and the tie cells may move. Tie cells stay free, as in
 # the flow's own ECO stage, so that the legalizer can keep their padding.
