@@ -18,7 +18,8 @@
 #      a net of the base revision gets one buffer beside its driver that
 #      takes over its new loads, so that the base driver sees one input pin
 #      where it saw the patch's wire, and a net that a new cell drives and
-#      that is still over the limit gets one repeater halfway to its loads;
+#      that is still over the limit gets repeaters from repair_design with
+#      every other net held;
 #   3. sizes the new cells for setup with every cell of the base held;
 #   4. repairs hold on the patch's paths within the same limit.
 # The changed cells are legalized around the others, their nets routed again,
@@ -263,7 +264,7 @@ puts "eco_fix: [dict size $nets] nets over the limits after sizing, $budget chan
 # sizing cannot mend them: those on a failing setup path by their driver's
 # slack, then the others by their count of pins over the limit. A buffer
 # costs one change and mends the whole net. The patch's nets that sizing left
-# over follow, with one repeater each.
+# over follow, since repair_design spends several changes on each.
 set base_order {}
 set new_order {}
 foreach {name count} [lsort -stride 2 -index 0 $nets] {
@@ -285,7 +286,6 @@ set new_order [lsort -integer -decreasing -index 1 $new_order]
 
 set buffers 0
 set repeated 0
-set resized_base 0
 set left_over {}
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $base_order {
@@ -307,40 +307,7 @@ foreach entry $base_order {
         }
     }
     if {![llength $loads]} {
-        # A net of bsu with no new load is over the limits because the
-        # patch's route took it round (run F15: four such nets, all left
-        # over). Its driver is sized up one step, which costs one change,
-        # or, at its largest size, the net gets one repeater halfway to its
-        # loads.
-        if {![[$inst getMaster] isBlock]} {
-            set larger [larger_cell [[$inst getMaster] getName]]
-            if {$larger ne ""} {
-                replace_cell [$inst getName] $larger
-                incr resized_base
-                continue
-            }
-        }
-        lassign {0 0} sum_x sum_y
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set box [$iterm getBBox]
-            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        if {![llength $loads]} {
-            lappend left_over $name
-            continue
-        }
-        set pin_box [$driver getBBox]
-        set x [expr {(([$pin_box xMin] + [$pin_box xMax]) / 2 + $sum_x / [llength $loads]) / 2}]
-        set y [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 + $sum_y / [llength $loads]) / 2}]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -net [get_nets $name] -load_pins $loads \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_fix_repeater -net_name eco_fix_net
-        set buffer [[net_driver [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]] getInst]
-        dict set new_cells [$buffer getName] 1
-        incr repeated
+        lappend left_over $name
         continue
     }
     # Beside the driving pin: an SRAM's origin lies up to 480 um from its
@@ -360,42 +327,34 @@ foreach entry $base_order {
 foreach entry $new_order {
     lassign $entry name count
     set net [$block findNet $name]
-    # One repeater, halfway between the driving pin and the loads' mean. The
-    # driver is new and sized to its largest drive already, and the repeater
-    # is new too, so the next pass sizes it at no cost. repair_design on the
-    # net alone spent 2.8 changes a net in run F15 (38 nets for 107 changes)
-    # and left 35 such nets over the limits when the 400 were spent.
-    if {[fix_changes] >= $budget - $hold_reserve} {
+    # Repeaters from repair_design on this net alone. A repair that would pass
+    # the limit cannot be undone, so it runs only with 16 changes in hand.
+    # One buf_6 halfway for each such net instead (run F15b, b7b0ab6) left
+    # 149, 84 and 39 slew pins at ss, tt and ff against this repair's 147,
+    # 24 and 10 on the same routed block (run F15): the halfway repeaters of
+    # the longest nets were still over the limits.
+    # The base cells stay free here: a load on a held cell stops the repair
+    # (RSZ-3006), and the driver, the only cell it may size, is new.
+    if {$budget - $hold_reserve - [fix_changes] < 16} {
         lappend left_over $name
         continue
     }
-    set loads {}
-    lassign {0 0} sum_x sum_y
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        lappend loads [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-        set box [$iterm getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set held {}
+    foreach other [$block getNets] {
+        if {$other eq $net || [$other isSpecial] || [$other isDoNotTouch]} continue
+        $other setDoNotTouch 1
+        lappend held $other
     }
-    set driver [net_driver $net]
-    if {![llength $loads] || $driver eq "NULL"} {
-        lappend left_over $name
-        continue
+    if {[catch {repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 10} message]} {
+        puts "eco_fix: repair of $name stopped: $message"
     }
-    set pin_box [$driver getBBox]
-    set x [expr {(([$pin_box xMin] + [$pin_box xMax]) / 2 + $sum_x / [llength $loads]) / 2}]
-    set y [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 + $sum_y / [llength $loads]) / 2}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -net [get_nets $name] -load_pins $loads \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_fix_repeater -net_name eco_fix_net
-    set buffer [[net_driver [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]] getInst]
-    dict set new_cells [$buffer getName] 1
+    foreach other $held {
+        $other setDoNotTouch 0
+    }
     incr repeated
 }
-puts "eco_fix: $buffers buffers on base nets, $resized_base base drivers sized up, $repeated new nets\
-    repaired, [llength $left_over] nets left over the limits"
+puts "eco_fix: $buffers buffers on base nets, $repeated new nets repaired, [llength $left_over] nets left\
+    over the limits"
 foreach name $left_over {
     puts "eco_fix: left over the limits: $name"
 }
