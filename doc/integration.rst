@@ -133,17 +133,19 @@ every model and are estimates, with the 10% derate that sign-off applies to
 cells with only a typical view. The SDC files source ``/opt/signoff/sdc.tcl``
 for the port budgets, which count from the mean clock arrival.
 
-The views of ``bsu`` were last written from the routed block of run F14 (a
-clean ``make signoff`` of commit 9c71743), whose sign-off passes with no
-pending row and whose layout equals that of run F12 (run record E11,
-section 5). Setup and hold slack of the block in those
+The views of ``bsu`` were last written from the routed block of run F15 (a
+clean ``make signoff`` of commit c0fdb95, release 1.0), whose sign-off
+passes with no pending row and whose layout equals those of runs F12 and F14
+(run record E15, section 6). Setup and hold slack of the block in those
 views' own sessions: +0.409 ns and +0.391 ns at ss_100C_1v60, +2.298 ns and
 +0.120 ns at tt_025C_1v80, +2.973 ns and +0.049 ns at ff_n40C_1v95. The
 port registers of ``clk`` stand within sign-off's window around the clock's
 mean arrival in both modes at every corner, and its macros' clock pins
 within 0.239 ns of it at ss, so a top can time the port budgets against the
-mean. The changed revision ``bsu_eco`` is not signed off: its views, last
-written from run F14's changed block (commit 4b71a1a; setup -1.153 /
-+2.292 / +2.969 ns and hold +0.376 / +0.109 / +0.042 ns at ss / tt / ff in
-their sessions), carry its setup, slew and clock-pin slew misses (README,
-open items) and serve floorplanning and budgeting only.
+mean. The changed revision ``bsu_eco`` is not signed off: its views, written
+from run F15's changed block (ECO scripts of b6c41f7; setup +0.201 /
++2.305 / +2.976 ns and hold +0.357 / +0.098 / +0.038 ns at ss / tt / ff in
+their sessions), meet timing and clock-pin slew, and carry its slew and
+capacitance misses (147 pins over the slew limit at ss, one over the
+capacitance limit; README, open items), where slews reach 2.14 ns at
+ss_100C_1v60.

@@ -422,10 +422,17 @@ left unjudged there, so the item stands in ``signoff/pending`` as a ``tool:``
 row, and the base revision's early run on its stitched placement, with the
 same constraints, stands in.
 
-Sign-off's ``equiv`` (6 of 6 items) and ``frozen`` (8 of 8) checks passed on
-the global-routed database of the ECO stage on run F6's block (trials E2 and
-E3, run record E2), and ``eco/eco_check.tcl``, run by hand, passed on E2's
-and failed on its damaged copy. Gate simulation, timing
-and the layout checks of ``bsu_eco``, ``make eco-check`` and
-``make eco-check-fails`` on a final database, and the scan shift of its final
-netlist have not run, since no routed database of ``bsu_eco`` exists yet.
+On the routed changed revision of run F15 (ECO scripts of b6c41f7, run
+record E15), sign-off's ``equiv`` (6 of 6 items), ``frozen`` (8 of 8),
+``gatesim`` (24 of 24), ``rtl`` (7 of 7) and the layout checks passed,
+``make eco-check`` passed and ``make eco-check-fails`` saw the check fail on
+the damaged copy (a macro moved and a new flop, ``cand_width[0]``, on a
+clock net of its own), and the scan shift of the final netlist found all 8
+chains intact. The electrical check stays open (README, open items).
+
+The changed revision's patch step (``eco/eco_patch.py``) pairs registers
+that synthesis merged under another name with those of the start database
+by their next state over random patterns. On a copy of the changed netlist
+with the D input of one such register tied to 0 the pairing failed and the
+patch stopped, as it should (run record E15, section 3); this was run by
+hand once and is not a make target.

@@ -122,6 +122,18 @@ F14    9c71743    sign-off         +0.409    0.000     +0.311 s  n/a       0    
 F14    9c71743    release          +0.409    0.000     +0.311 s  n/a       0      551,030     --release PASS, 30 passed
 F14e   4b71a1a    sign-off         -1.153    -2.12     +0.042    n/a       0      n/a         bsu_eco, 2 stale rows
 F14b   4b71a1a    sign-off         -1.153    -2.12     +0.042    n/a       n/a    n/a         OPEN checks, none failed
+E15    2a6205a    sign-off         -0.484    -0.48     +0.040    n/a       n/a    n/a         width rule in stage U
+E16    (tree)     ECO patch        n/a       n/a       n/a       0         n/a    n/a         buffered copies; stopped
+E17    370aeaf    ECO patch        -1.258    -2.75     -0.007    0         n/a    n/a         distance form of the width
+E18    (tree)     sign-off         +0.312    0.000     +0.046    n/a       n/a    n/a         8-load leaves; clocks met
+E19    cd900e5    ECO patch        -1.228    -3.50     -0.007    0         n/a    n/a         chains stitched again
+E20    b6c41f7    ECO patch        -0.459    -0.46     -0.007    0         n/a    n/a         places out of macros
+E21    (tree)     sign-off         +0.202    0.000     +0.040    n/a       n/a    n/a         one repeater a net, worse
+F15    c0fdb95    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     SIGNOFF PASS, clean clone
+F15    c0fdb95    release          +0.409    0.000     +0.311 s  n/a       0      551,030     --release PASS, 30 passed
+F15e   b6c41f7    sign-off         +0.201    0.000     +0.038    n/a       0      557,257     bsu_eco, 147 slew pins
+F15b   b7b0ab6    sign-off         +0.204    0.000     +0.040    n/a       n/a    n/a         149 slew pins, not kept
+F15e   458d3ed    release          +0.201    0.000     +0.038    n/a       0      557,257     --release FAIL: electrical
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
@@ -152,3 +164,5 @@ The records below give cause, fix and figures of each run.
   the changed revision on F9's, F11's and F12's blocks (E8 to E10)
 * E11 Repair of the changed revision on its extracted block (E11 to E14),
   and run F14, the clean run that signs off the base revision
+* E15 The width rule in stage U and the ECO stage's places (E15 to E21),
+  and run F15, the clean run of release 1.0

@@ -15,18 +15,18 @@ bsu,synth_cells,43223
 bsu,timed_endpoints,32279
 bsu,wire_length_um,3.73067e+06
 bsu_eco,bench_tile_cycles,3526
-bsu_eco,cell_area_um2,558102
+bsu_eco,cell_area_um2,557257
 bsu_eco,core_area_um2,4.95973e+06
 bsu_eco,die_area_um2,5.05751e+06
 bsu_eco,die_aspect_ratio,1.5
-bsu_eco,eco_cells_changed,400
-bsu_eco,excepted_endpoints,2824
+bsu_eco,eco_cells_changed,397
+bsu_eco,excepted_endpoints,2820
 bsu_eco,exceptions,15
-bsu_eco,hold_slack_ns,0.042281
+bsu_eco,hold_slack_ns,0.037973
 bsu_eco,max_delays_ns,13.333
 bsu_eco,period_ns,13.333
-bsu_eco,power_mw,85.3907
-bsu_eco,setup_slack_ns,-1.15284
-bsu_eco,synth_cells,42778
-bsu_eco,timed_endpoints,32474
-bsu_eco,wire_length_um,3.87359e+06
+bsu_eco,power_mw,85.1698
+bsu_eco,setup_slack_ns,0.201043
+bsu_eco,synth_cells,44254
+bsu_eco,timed_endpoints,32452
+bsu_eco,wire_length_um,3.82919e+06

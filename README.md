@@ -11,36 +11,60 @@ with a flag word for every return. It is one flat sky130hd block with seven
 ![Routed block](runs/route.png)
 
 The picture is the routed block of run F12 (a clean `make signoff` of
-7d983b9, whose layout run F14 repeats exactly), drawn from its GDS by `scripts/gds_picture.py` (the script of
+7d983b9, whose layout runs F14 and F15 repeat exactly), drawn from its GDS by `scripts/gds_picture.py` (the script of
 `make picture-routed`): the seven SRAMs dark, the met5 supply straps across
 the block, and the signal wiring of the central channel, where the engine
 and the list banks stand, between the two macro rows. The placed block of
 run R7, with the registers coloured by unit, is in `runs/place.png`.
 
+## Release 1.0
+
+Release 1.0 is the layouts of run F15 with the files of commit 458d3ed,
+which its release runs read: `make signoff` from a clean clone of c0fdb95
+at 8 threads, whose changed-revision steps ran the ECO scripts of b6c41f7
+(run record E15, section 6); the commits after 458d3ed change only the
+README, run records and documents. Between c0fdb95 and 458d3ed only `eco/`, `doc/`,
+`signoff/bsu_eco.toml` and `signoff/pending` changed; no step of the base
+revision reads them but its sign-off, which reads `signoff/pending` for
+`bsu` rows, of which there are none. `eco/eco_fix.tcl` differs from
+b6c41f7's by a comment.
+
+- The base revision `bsu` is **signed off**: F15's sign-off run gave
+  **SIGNOFF PASS bsu: 29 passed** with no `bsu` row in `signoff/pending`,
+  every own step of the base revision passed, and `signoff run
+  signoff/bsu.toml --release` on F15's layout gave **SIGNOFF PASS bsu: 30
+  passed**. F15's final database and DEF equal runs F14's and F12's byte
+  for byte.
+- The changed revision `bsu_eco` is **not signed off**. It meets setup,
+  hold, clock-pin slew, routing, antennas, DRC, LVS, equivalence, the
+  frozen-design check and the 400-cell goal, and misses the slew limit on
+  147 pins at ss (24 at tt, 10 at ff) and the capacitance limit on one pin
+  at ss, with 397 of its 400 changes spent. `signoff run
+  signoff/bsu_eco.toml --release` on F15's changed layout gave **SIGNOFF
+  FAIL bsu_eco: 30 passed; failed: electrical** (not applicable: lock,
+  levels, faults): a release run admits no open row, and the electrical
+  check fails only where its two pending rows stand. The slew and capacitance targets stayed missed after
+  three different attempts (below), so the rows in `signoff/pending` give
+  the best figures and causes, and the release goes on from F15's routed
+  databases of both revisions.
+
+`make signoff` builds both revisions' routed databases, GDS, netlists and
+hand-off views (`make handoff`, `make eco-handoff`) from the repository; the
+ECO scripts are in `eco/`, and the ECO patch is `eco/rtl.patch` with the
+netlist logic `eco/eco_logic.sv` (testbench and model changes in
+`eco/tb.patch` and `eco/model.patch`). `runs/signoff.csv` holds the figures
+that F15's sign-off runs recorded (written by `signoff run --record`).
+
 ## Targets and results
 
 The targets are the specification's. Every figure names its run (records in
-`runs/`) and the commit it came from.
+`runs/`) and the commit it came from. The `bsu` figures come from runs F12
+and F14 and hold for F15, whose layout equals theirs (run records F11 and
+E11); the `bsu_eco` figures come from run F15's changed revision, commit
+b6c41f7 (run record E15).
 
-The base revision `bsu` is **signed off**. Run F14, `make signoff` from a
-clean clone of 9c71743 at 8 threads, built the block from synthesis to GDS
-and its sign-off run gave **SIGNOFF PASS bsu: 29 passed** (not applicable:
-lock, frozen, levels, faults, record), with no `bsu` row in
-`signoff/pending`. Every own step of the base revision passed: scan shift
-of the final netlist, the four-state check, the clock report, the flow's
-timing (equal to sign-off's), the floorplan and density checks, the
-port-trace comparison and the hand-off views. F14's final DEF equals that of
-run F12 (a clean `make signoff` of 67c2253 with 7d983b9 pulled in and
-restarted at its ECO stage, signed off as F12b) byte for byte, and its
-sign-off figures equal F12's, so the table's `bsu` figures, taken from F12
-and its sign-off runs, are F14's as well. `signoff run signoff/bsu.toml --release` on F14's
-layout gave SIGNOFF PASS bsu: 30 passed (lock is not applicable in the
-run's clone; `signoff lock` passes in the project). Run records
-`runs/F11_signoff.rst` (F10 to F12 and the changed revision's runs E8 to
-E10) and `runs/E11_eco_repair.rst` (F14 and the changed revision's runs
-E11 to E14) cover them.
-
-Three causes found since run F9 gave most of it (run record F11):
+Three causes found since run F9 gave most of the base revision's closure
+(run record F11):
 
 - The scan stitch ordered each chain by x alone (its two sorts stood the
   wrong way round), so every hop ran between far bands: 1.42 m of scan wire
@@ -58,80 +82,73 @@ Three causes found since run F9 gave most of it (run record F11):
   now takes the nets still over the slew limit, and only those, with a
   second pass on the re-extracted block (trial T26: 94 pins to 0).
 
-The changed revision `bsu_eco` is **not signed off**. It has its RTL,
-testbench and model changes as patches in `eco/`, which `make eco-sources`
-applies to a copy; its bench, mutants and coverage pass. Its ECO stage on
-the base revision's final database adds the patch, routes it, and then
-repairs it on the extracted block (`eco/eco_fix.tcl`, two passes: new cells
-sized at no cost to the 400-cell limit, one buffer for each base net that
-drives new loads over the slew limit, as far as the limit goes, setup sizing
-of the new cells). In run F14 (the changed revision's steps of 4b71a1a on
-F14's block, run record E11) it used all 400 changes and routed to 0
-markers and 0 antenna nets. Its sign-off gave SIGNOFF FAIL with 26 checks
-passed, failing only on two pending rows under which nothing failed any
-more (hold and antennas, now removed; with the list of this landing, the
-antenna, slack, clock and electrical checks on the same layout gave
-antenna passed and the other three open, nothing failed, run F14b); setup misses by 1.153 ns on 2
-endpoints (E10: 3.170 ns), 694 pins miss slew and 15 capacitance at ss,
-and 10 clock pins read 155.3 ps at tt against 150 ps (E10: 463.9 ps). Routing,
-DRC, LVS, equivalence, `frozen`, the gate-level runs, IR drop and the
-400-cell goal pass. Its routed database, GDS and hand-off views exist
-(`make eco-route`, `make eco-handoff`). Release 1.0 is not made, since
-`signoff run --release` admits nothing open.
+The changed revision went from -1.153 ns of setup, 694 slew pins and 10
+clock pins over (F14) to the figures below by these changes (run record
+E15):
 
-| Target | Limit | `bsu` measured | Run, commit | `bsu_eco` measured (run F14, 4b71a1a) |
+- The width check and the amplitude floor moved from stage M to stage U
+  (specification, section 15.6). The floor compare of stage M read the
+  scale's multiplier and could not meet the period; in stage U the floor is
+  a zero test of the subtraction's result and the width check reads
+  registers. The patch went from 303 to 188 gates and from 36 to 32 flops.
+- The ECO stage gives each new input the nearest buffered copy of its base
+  net, stitches each new flop again next to its chain's nearest flop once
+  placed, keeps estimated places out of the macros, and weights the nets
+  of macro inputs; clock leaves take 8 loads free.
+
+| Target | Limit | `bsu` measured | Run, commit | `bsu_eco` measured (run F15, b6c41f7) |
 |---|---|---|---|---|
-| Setup, func, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | +0.409 ns at ss_100C_1v60 (F9 -0.520 ns), +2.261 ns at tt, +2.947 ns at ff | F14, 9c71743 (equal to F12, 7d983b9) | -1.153 ns at ss, 2 of 12,726 endpoints, TNS -2.12 ns (floor compare behind the late `u_word` and `u_scale` D nets; E10 -3.170 ns); +2.255 ns at tt, +2.943 ns at ff |
-| Hold, func, all corners, 0.05 ns uncertainty | slack >= 0 | +0.391 ns (ss), +0.120 ns (tt), +0.049 ns (ff) | F14, 9c71743 (equal to F12, 7d983b9) | +0.376 / +0.109 / +0.042 ns (E10 -0.0005 ns at ff) |
-| Shift mode, 50 ns | slack >= 0 | setup +2.769 ns at ss; hold +0.311 / +0.119 / +0.049 ns (ss / tt / ff) | F14, 9c71743 (equal to F12, 7d983b9) | setup +2.579 ns at ss; hold +0.310 / +0.109 / +0.042 ns |
-| Clock-pin slew at tt_025C_1v80 | <= 0.15 ns | 122.2 ps worst (F9 175.3 ps) | F14, 9c71743 (equal to F12, 7d983b9) | 155.3 ps, 10 of 5,544 pins over (`clk_leaf_64` with 4 new flops; E10 463.9 ps on 57 pins) |
-| Port registers around the mean arrival of `clk` | within 0.5 ns (func), 1.5 ns (shift) | func 0.343 / 0.174 / 0.108 ns at ss / tt / ff, shift 0.343 / 0.183 / 0.113 ns, none of 440 (func) or 5,354 (shift) over | F14, 9c71743 (equal to F12, 7d983b9) | passes |
-| Macro clock pins against the registers' mean of `clk` | each within 0.5 ns (specification, section 12.6) | -0.239 to +0.054 ns at ss, -0.122 to +0.054 ns at tt, -0.076 to +0.034 ns at ff (clock report) | F14, 9c71743 (equal to F12, 7d983b9) | not measured |
-| Clock skew and insertion of `clk`, func, ss / tt / ff | about 4 ns insertion at ss, skew 0.6 ns, 0.3 ns list bank to engine (specification, section 12.6) | 0.712 ns, 2.96 to 3.67 ns / 0.375 ns, 1.67 to 2.04 ns / 0.232 ns, 1.12 to 1.35 ns; list bank to engine 0.568 / 0.318 / 0.203 ns, over the specification's 0.6 and 0.3 ns at ss (F11 before the slew repair's clock copies: 0.665 and 0.497 ns) (`make clock-report`) | F14, 9c71743 (equal to F12, 7d983b9) | not measured |
+| Setup, func, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | +0.409 ns at ss_100C_1v60 (F9 -0.520 ns), +2.261 ns at tt, +2.947 ns at ff | F14, 9c71743 (equal to F12, 7d983b9) | +0.201 ns at ss, TNS 0 (F14 -1.153 ns); +2.268 ns at tt, +2.950 ns at ff |
+| Hold, func, all corners, 0.05 ns uncertainty | slack >= 0 | +0.391 ns (ss), +0.120 ns (tt), +0.049 ns (ff) | F14, 9c71743 (equal to F12, 7d983b9) | +0.357 / +0.098 / +0.038 ns |
+| Shift mode, 50 ns | slack >= 0 | setup +2.769 ns at ss; hold +0.311 / +0.119 / +0.049 ns (ss / tt / ff) | F14, 9c71743 (equal to F12, 7d983b9) | setup +2.612 ns at ss; hold +0.310 / +0.098 / +0.038 ns |
+| Clock-pin slew at tt_025C_1v80 | <= 0.15 ns | 122.2 ps worst (F9 175.3 ps) | F14, 9c71743 (equal to F12, 7d983b9) | 140.9 ps worst, none over (F14 155.3 ps on 10 pins) |
+| Port registers around the mean arrival of `clk` | within 0.5 ns (func), 1.5 ns (shift) | func 0.343 / 0.174 / 0.108 ns at ss / tt / ff, shift 0.343 / 0.183 / 0.113 ns, none of 440 (func) or 5,354 (shift) over | F14, 9c71743 (equal to F12, 7d983b9) | func 0.350 / 0.177 / 0.109 ns, shift 0.353 / 0.193 / 0.118 ns, none over |
+| Macro clock pins against the registers' mean of `clk` | each within 0.5 ns (specification, section 12.6) | -0.239 to +0.054 ns at ss, -0.122 to +0.054 ns at tt, -0.076 to +0.034 ns at ff (clock report) | F14, 9c71743 (equal to F12, 7d983b9) | not measured (the clock report runs on `bsu`; the tree is frozen) |
+| Clock skew and insertion of `clk`, func, ss / tt / ff | about 4 ns insertion at ss, skew 0.6 ns, 0.3 ns list bank to engine (specification, section 12.6) | 0.712 ns, 2.96 to 3.67 ns / 0.375 ns, 1.67 to 2.04 ns / 0.232 ns, 1.12 to 1.35 ns; list bank to engine 0.568 / 0.318 / 0.203 ns, over the specification's 0.6 and 0.3 ns at ss (F11 before the slew repair's clock copies: 0.665 and 0.497 ns) (`make clock-report`) | F14, 9c71743 (equal to F12, 7d983b9) | not measured by the clock report; sign-off's skew figure 0.703 ns at ss |
 | Clock skew and insertion of `ring_clk`, func, ss / tt / ff | none set | 0.081 ns, 1.08 to 1.16 ns / 0.048 ns, 0.61 to 0.66 ns / 0.033 ns, 0.42 to 0.45 ns | F14, 9c71743 (equal to F12, 7d983b9) | not measured |
-| Slew, capacitance, fanout (Liberty and SDC) | none over | none over (F11 94 slew pins at ss, F9 1,159); port buffers on every input | F14, 9c71743 (equal to F12, 7d983b9) | 694 slew and 15 capacitance pins over at ss, 392 and 4 at tt, 194 and 2 at ff (base nets that drive new loads, beyond the 400-cell limit; E10 1,249 and 65 at ss) |
+| Slew, capacitance, fanout (Liberty and SDC) | none over | none over (F11 94 slew pins at ss, F9 1,159); port buffers on every input | F14, 9c71743 (equal to F12, 7d983b9) | 147 slew pins over at ss, 24 at tt, 10 at ff; 1 capacitance pin at ss (147 fF against 102.5 fF); fanout none over (F14 694 and 15 at ss) |
 | Density near engine and ring node (change provision) | <= 60% in 100 um windows | 45.6% and 21.6% on the repaired database (`make check-density-routed`) | F14, 9c71743 (equal to F12, 7d983b9) | not measured |
-| Throughput `bench_tile_cycles` | <= 13,000 | 3,526 | F14, 9c71743 (bench in sign-off) | 3,526 (changed bench, `make eco-bench`, e761884) |
+| Throughput `bench_tile_cycles` | <= 13,000 | 3,526 | F14, 9c71743 (bench in sign-off) | 3,526 (changed bench in sign-off) |
 | Cells at first synthesis | about 36,000 | 38,959 at `LIST_DEPTH` 64 | S1, 41dbf20 | n/a |
 | Cells at RTL freeze | about 36,000 | 43,230 at `LIST_DEPTH` 64 (43,223 in F12's synthesis) | P4, 359dab2 | n/a |
-| Outline | 3:2 at 46% starting utilization | 2754.32 x 1836.21 um, 46.06% starting, 52.27% after routing (no fill) | F14, 9c71743 (equal to F12, 7d983b9) | 52.41% |
+| Outline | 3:2 at 46% starting utilization | 2754.32 x 1836.21 um, 46.06% starting, 52.27% after routing (no fill) | F14, 9c71743 (equal to F12, 7d983b9) | 52.39% after routing (no fill) |
 | Testbench on RTL | BENCH PASS in every run | 16 of 16 items | F14, 9c71743 (equal to F12, 7d983b9) | 16 of 16 items in sign-off |
 | Gate-level runs, synthesized and final netlists | every run passes | 24 of 24 | F14, 9c71743 (equal to F12, 7d983b9) | 24 of 24 |
-| Coverage | 90% lines and branches | 99.65% lines, 98.65% branches, no exclusion (passes in sign-off) | F14, 9c71743 (equal to F12, 7d983b9) | 99.66% lines, 98.66% branches (`make eco-coverage`, e761884) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 (passes in sign-off) | B1, c355d3e; F14, 9c71743 | 29 of 30, 19 of 20; the draw from the changed modules reaches every changed term (`make eco-mutants`, `make eco-mutants-changed`, e761884) |
-| Equivalence, final netlist to synthesized and to RTL | proved | equiv 6 of 6, rtl 7 of 7 | F14, 9c71743 (equal to F12, 7d983b9) | equiv 6 of 6, rtl 7 of 7, `frozen` 8 of 8 |
-| Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact on the final netlist; 0.134 m of scan wire in band order (F9 1.42 m) | `make scan-shift-final`, F12, 7d983b9 | 5,544 flops, chains of 770 and 154, all shift intact (`make eco-scan-shift`) |
+| Coverage | 90% lines and branches | 99.65% lines, 98.65% branches, no exclusion (passes in sign-off) | F14, 9c71743 (equal to F12, 7d983b9) | 99.65% lines, 98.66% branches |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 (passes in sign-off) | B1, c355d3e; F14, 9c71743 | 29 of 30, 19 of 20 in sign-off; the draw from the changed modules reaches the width check, the floor's OR and the new registers (`make eco-mutants-changed`, 2a6205a) |
+| Equivalence, final netlist to synthesized and to RTL | proved | equiv 6 of 6, rtl 7 of 7; 13 of 17,108 compare points of rtl rest on 20,000 random cycles, not a proof | F14, 9c71743 (equal to F12, 7d983b9) | equiv 6 of 6, rtl 7 of 7 (14 of 17,202 points on random cycles, not a proof), `frozen` 8 of 8 |
+| Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact on the final netlist; 0.134 m of scan wire in band order (F9 1.42 m) | `make scan-shift-final`, F12, 7d983b9 | 5,540 flops, chains of 769 to 770 and 154, all shift intact (`make eco-scan-shift`) |
 | Global route overflow | 0 | 0 | F14, 9c71743 (equal to F12, 7d983b9) | 0 in the ECO stage's incremental route |
 | Routing (router's checker, sign-off) | no marker, open or short | 0 | F14, 9c71743 (equal to F12, 7d983b9) | 0 |
-| Antennas | none | 0 nets (F9 45) | F14, 9c71743 (equal to F12, 7d983b9) | 0 nets (E10 5) |
+| Antennas | none | 0 nets (F9 45) | F14, 9c71743 (equal to F12, 7d983b9) | 0 nets |
 | LVS | clean | clean (SRAMs are black boxes) | F14, 9c71743 (equal to F12, 7d983b9) | clean |
 | DRC (kit deck) | clean | 0 markers | F14, 9c71743 (equal to F12, 7d983b9) | 0 markers |
-| Static IR drop at the workload's power (84.9 mW, an estimate: SRAM power is Liberty's only) | 3% per rail | 0.21% on VDD and on VSS | F14, 9c71743 (equal to F12, 7d983b9) | 0.21% at 85.4 mW |
-| ECO instances added, resized or moved | <= 400 | n/a | | 400 / 0 / 0, 3 dead cells removed (goal passes; E10 356) |
-| Early sign-off run on the synthesized netlist | PARTIAL with nothing failed | passes on the placed database (`make early`) | CI dry run | PARTIAL, one `tool:` row: the two scan false paths on the unstitched netlist (`make eco-early`, CI) |
+| Static IR drop at the workload's power (84.9 mW, an estimate: SRAM power is Liberty's only) | 3% per rail | 0.21% on VDD and on VSS | F14, 9c71743 (equal to F12, 7d983b9) | 0.21% at 85.17 mW |
+| ECO instances added, resized or moved | <= 400 | n/a | | 396 added, 0 resized, 1 moved (397 of 400, goal passes), 3 dead cells removed (F14 400) |
+| Early sign-off run on the synthesized netlist | PARTIAL with nothing failed | passes on the placed database (`make early`) | CI dry run | PARTIAL, one `tool:` row: the two scan false paths on the unstitched netlist (`make eco-early`, CI dry run of b6c41f7) |
 
 Open items, beside the rows above that miss:
 
-- `bsu_eco` is not signed off (run F14 with 4b71a1a, rows in
-  `signoff/pending`). Setup misses by 1.153 ns on 2 endpoints: the floor
-  compare to `u_halo_engine.u_floor` reads the D nets of `u_word` and
-  `u_scale`, which arrive late, and the changed revision's route detours
-  some of them through the full macro channels (`word[5]` carries 0.162 pF
-  where `bsu` has 0.014 pF). 694 slew and 15 capacitance pins miss at ss:
-  about 125 base nets that drive new loads stay over the limit once the
-  400-cell limit is spent, as each needs a buffer. 10 clock pins read 155.3
-  ps at tt on one leaf with 4 new flops. Attempts at these classes so far:
-  repair on placement estimates and delay mapping (E3), existing nets
-  planned again with the patch (E5, E9, E10), and the repair on the
-  extracted block with leaves and placement by the drivers' places (E12,
-  E13, F14); run record E11 gives the figures. The weakness of the cell
-  limit is structural: the patch's compares read base nets that stand up to
-  600 um apart. Release 1.0 is therefore not made.
+- `bsu_eco` is not signed off (rows in `signoff/pending`): 147 slew pins
+  at ss, 24 at tt and 10 at ff, and one capacitance pin at ss (147 fF
+  against 102.5 fF on the scan output of
+  `g_bank[0].u_cand_list.amplitude[20][10]`, which the patch's route took
+  round). With the 400-cell limit spent (397 of 400), the patch's longest
+  nets and a few base nets that its route took round stay over the limit,
+  and the diodes of the repair's last antenna round load them further. The
+  three attempts at the electrical class: the repair on the extracted block
+  (E12, E13, F14: 694 slew pins at ss), the width rule in stage U with 115
+  fewer gates (E15: 198), and the ECO stage's places and taps (E18 to E20,
+  F15: 147); one repeater for each new net instead of `repair_design` (run
+  F15b) gave 149, 84 and 39 at ss, tt and ff and was not kept. The next
+  step read from F15: the diodes that the repair's antenna rounds add after
+  its last sizing, and the new nets that run across the die between the
+  tile records and the engine.
 - The base revision's slew repair (`flow/eco_slew.tcl`) counts antenna nets
   after its incremental route has started, as the changed revision's repair
   did before 4b71a1a (run record E11, section 5), so it can throw away a
   repair that leaves as many antenna nets as its start. It did not bind in
-  F12 or F14 (0 antenna nets before and after); it is left as it is, since
+  F12, F14 or F15 (0 antenna nets before and after); it is left as it is, since
   the base revision is signed off and a change would rebuild it.
 - The tree misses two of the specification's own values (section 12.6),
   which sign-off does not judge: the skew of `clk` at ss is 0.712 ns against
@@ -171,25 +188,23 @@ and the steps on the sources in a second one beside it, within 15 cores. Each
 step writes its log to `build/ci/`, and the end of a failed step's log is
 printed. It also runs the changed revision's model checks, bench, mutants
 and coverage, its early sign-off run on its synthesized netlist, and its
-checks that must fail. From a clean clone of 4b71a1a it took 15 min 34 s
-with an empty HOME, beside an 8-thread run of the changed revision's repair
-(27 steps passed, 0 failed). The block is flat, so sign-off timing is already flat timing.
+checks that must fail. From a clean clone of CI_COMMIT it took CI_TIME
+with an empty HOME (27 steps passed, 0 failed). The block is flat, so sign-off timing is already flat timing.
 
 `make signoff` rebuilds the block to GDS and runs, one after the other,
 `signoff run signoff/bsu.toml --record`, the scan shift of the final
 netlist, the four-state reset check, the clock report, the floorplan and
 density checks, the port-trace comparison and the hand-off views, then the
 changed revision's ECO stage, its sign-off run, own check, scan shift and
-hand-off views, and counts the steps that fail. Run F14 took 2 h 08 min at
-8 threads from synthesis to the base revision's GDS (placement 14 min, tree
-5 min, global route 15 min, detailed route 38 min, ECO stage with its slew
-repair 52 min, with trial runs beside it on the same cores), then 35 min for
-the base revision's sign-off run and 12 min for its own steps; F9 had taken
-5 h 20 min to the end of its sign-off, mostly in detailed routing and the
-ECO stage's router passes before the scan chains were put in band order.
-The changed revision's part takes about 25 minutes to its routed block, 40
-to 45 minutes for the two repair passes with their extractions, and about
-35 minutes for its sign-off (runs E12 and F14).
+hand-off views, and counts the steps that fail. Run F15 took 1 h 11 min at
+8 threads from synthesis to the base revision's GDS, then 27 min for the
+base revision's sign-off run and own steps. The changed revision's part,
+with the scripts of b6c41f7, took 37 min from the patch to its GDS (patch
+and ECO stage 3 min, route 11 min, the two repair passes with their
+extractions 22 min), 20 min for its sign-off run and 10 min for its own
+checks and hand-off views, with a CI dry run beside it. F14 had taken
+2 h 08 min to the base revision's GDS with trial runs beside it on the same
+cores, and F9 5 h 20 min to the end of its sign-off.
 
 | Target | What it does |
 |---|---|
