@@ -30,7 +30,8 @@ checks cover the rest, as listed in section 4. CI (``make ci``) runs
 
 The twelve runs are listed below. Every run also checks the pass-through of
 each ring byte, that ``pk_ready``, ``pc_valid`` and ``ring_out_valid`` are low
-while the matching synchronized reset is asserted, and the counters and
+while the matching synchronized reset is asserted (in test mode, from the
+first clock edge at which the reset pin is low), and the counters and
 ``STATUS`` at its end. The turnaround and pending-write assertions of the
 engine are active in every run.
 
@@ -42,7 +43,10 @@ Run                        Content
 ``backpressure``           Random ``pk_valid`` gaps and bursty ``pc_ready``. No word lost or
                            repeated, output held while ``pc_ready`` is low
 ``frame``                  A whole frame of 140 tiles, last tile column and row, off-array
-                           pixels, three zones, a ghost in an overlap band
+                           pixels, three zones, a ghost in an overlap band. Then the
+                           ``removal_frames`` case after a core reset: a frame and ten tiles
+                           of the next, with 16 candidates a tile whose walks remove every
+                           other return, so that ``REMOVE_COUNT`` reads 135,787 (bit 17 set)
 ``edges``                  Candidates on every tile edge and corner, the closest repeat
                            (k+1 at k + (6, 6)), two saturated returns in one pixel
 ``sticky``                 A removed return walked again by a candidate at another range.
@@ -50,7 +54,10 @@ Run                        Content
                            mid-tile and at pixel 0, recovery at the next frame start, and
                            ``pc_ready`` held low at each tile's end
 ``overflow``               List overflow at a run of equal amplitudes, an all-saturated
-                           tile, a tile with no candidate
+                           tile, a tile with no candidate. Then the ``list_order`` case
+                           after a core reset: two tiles of 30 candidates, in which the
+                           compare of the last insertion with list entry 27 of each bank
+                           turns on amplitude bit 6 alone
 ``config``                 Threshold writes at random cycles during traffic, each tile
                            accepted under one setting only. Table, zone map and halo model
                            writes while running are refused and read back unchanged
@@ -65,13 +72,25 @@ Run                        Content
                            resumes at a frame start. Access in the first cycle after release
 ``ring_reset``             Ring reset in mid-traffic. Core output unchanged, ring status
                            cleared, configuration kept. Access in the first cycle after
-                           release
+                           release. Then test mode with the block stopped: pass-through, a
+                           ring reset in mid-packet and a core reset, each acting from the
+                           first edge at which its pin is low. Defaults and halo model are
+                           read back once test mode is cleared
 ``reset_sweep``            Minimum-length resets (200 ns) of the ring, the core and both,
                            starting at each ``clk`` cycle 0 to 63 of a write transfer, from
                            random traffic. The register and halo word hold the old value,
                            the new value or the default, never another
 ``reset_sweep +seed=2``    As above with another ``ring_clk`` phase
 =========================  =====================================================================
+
+The cases ``list_order`` and ``removal_frames`` do not come from the model's
+generator. The testbench writes their records and expected words itself,
+from the halo rule (block specification, section 6.1), with every candidate
+outside the walks of the others, so that each return is updated by walks
+that are known in advance. In ``list_order`` each walk meets only the other
+slot of its own pixel, at offset (0, 0), and leaves it well above the removal
+threshold. In ``removal_frames`` every return has the range and width of the
+candidates of its tile. Both cases give the same words in both revisions.
 
 3 Review findings
 =================
@@ -121,7 +140,10 @@ The sign-off mutant run draws 30 mutants over all modules and 20 more in
 control logic. The first run left seven survivors. Five were answered with
 the ``kill_compare`` and ``framing`` cases and a ``pc_ready`` hold at each
 tile's end, and the run then caught 29 of 30 and 19 of 20. The two survivors
-below remain.
+below remain. A run of ``make THREADS=6 mutants`` on the working tree with the
+phases added to ``frame``, ``overflow`` and ``ring_reset`` (section 2) again
+caught 29 of 30 and 19 of 20, with the same two survivors. The phases answer
+survivors of other draws (section 8.3).
 
 =====================================================  ==========================================================
 Mutant                                                 Reason it survives
@@ -144,18 +166,20 @@ ring reset stuck at 0                                  reset rises, the design d
 ==========
 
 The sign-off coverage check counts the lines and branches of the RTL reached
-by all twelve runs together. A run of that check alone on the RTL of commit
-359dab2 measured the figures below, against a bar of 90% for each. No
-exclusion is used.
+by all twelve runs together. A run of that check alone (``make THREADS=6
+coverage``) on the working tree with the phases of section 2 measured the
+figures below, against a bar of 90% for each. No exclusion is used.
 
-==========  ========  ===
-Measure     Reached   Bar
-==========  ========  ===
-Lines       99.65%    90%
-Branches    98.65%    90%
-==========  ========  ===
+==========  ==========================  ===
+Measure     Reached                     Bar
+==========  ==========================  ===
+Lines       99.65% (574 of 576)         90%
+Branches    98.99% (294 of 297)         90%
+==========  ==========================  ===
 
-The four points that no run reaches are listed below with their reason.
+The three points that no run reaches are listed below with their reason. The
+reset bypass of ``bsu_reset_sync`` in test mode is now reached by
+``ring_reset``.
 
 ===========================================  ==================================================
 Point                                        Reason
@@ -166,8 +190,6 @@ while the core sees the ring reset           synchronizer delay of a response, w
 count
 ``bsu_regs``, zone index past the zone map   The index 8 (y div 32) + (x div 32) of a 256 x 192
                                              array never exceeds 47, the last of 48 entries
-``bsu_reset_sync``, reset bypass in test     The testbench holds ``test_mode`` low. Shift mode is
-mode                                         exercised by the scan shift simulation on the netlist
 ===========================================  ==================================================
 
 CI runs the check as ``make coverage``. The step fails on a sign-off verdict
@@ -183,9 +205,13 @@ The items below are not covered by any run so far.
 
 * Saturation of ``DROP_COUNT``, ``REMOVE_COUNT`` and ``FRAMING_ERRORS`` and the
   wrap of ``TILE_COUNT``, which take about 2^24 events.
-* Shift mode in the RTL testbench, which holds ``test_mode`` and ``scan_en``
-  low. The scan shift simulation runs on the placed and final netlists
-  instead, and checks only that a pattern passes through each chain.
+* Counter bits 18 to 23, and bit 17 of every counter but ``REMOVE_COUNT``,
+  which ``removal_frames`` takes to 135,787.
+* Shift mode in the RTL testbench, which holds ``scan_en`` low. ``test_mode``
+  is set only in the test-mode phase of ``ring_reset``, which judges the
+  resets and the ring node. The scan shift simulation runs on the placed and
+  final netlists instead, and checks only that a pattern passes through each
+  chain.
 * The changed revision's width rule in gate-level runs, which wait for the
   changed revision's routed netlist. Its RTL runs are in section 8.
 * The outcome of the core-reset bit after both resets end together, and of the
@@ -325,22 +351,28 @@ No case holds that outcome.
 The results below come from the changed revision's runs, each started as
 ``make THREADS=4`` with the target named and ``eco/eco.mk`` included
 (``make -f Makefile -f eco/eco.mk`` where it is not). A seed is given as
-``ECO_MUTANT_SEED=N``.
+``ECO_MUTANT_SEED=N``. The rows marked † come instead from runs with
+``THREADS=6`` on the working tree that adds the phases of section 2 to
+``frame``, ``overflow`` and ``ring_reset``. A figure before the phases is
+that of the same draw on the same tree without them.
 
 =====================================  =========================  ==============================================
 Check                                  Target                     Result
 =====================================  =========================  ==============================================
-Testbench                              ``eco-bench``              16 of 16 items pass, ``bench_tile_cycles``
+Testbench †                            ``eco-bench``              16 of 16 items pass, ``bench_tile_cycles``
                                                                   3,526, as in ``bsu``
 Mutants over all modules               ``eco-mutants``            29 of 30 and 19 of 20 caught, the draw and
                                                                   the two survivors of section 5
-Mutants over all modules, seed 2       ``eco-mutants``            26 of 30 and 20 of 20 caught (one of the 20
-                                                                  by a hang)
+Mutants over all modules, seed 2 †     ``eco-mutants``            28 of 30 and 20 of 20 caught (one of the 20
+                                                                  by a hang), 26 of 30 before the phases
+Mutants over all modules, seed 4 †     ``eco-mutants``            29 of 30 and 18 of 20 caught (one more of
+                                                                  the 20 proved equivalent), 27 of 30 before
+                                                                  the phases
 Mutants of the changed modules         ``eco-mutants-changed``    29 of 30 and 20 of 20 caught
 Same, seeds 2 to 5                     ``eco-mutants-changed``    30 and 20, 29 and 19, 29 and 19, 29 and 18
                                                                   caught
-Coverage                               ``eco-coverage``           Lines 99.65% (577 of 579), branches 98.66%
-                                                                  (295 of 299), the four points of section 6
+Coverage †                             ``eco-coverage``           Lines 99.65% (577 of 579), branches 99.00%
+                                                                  (296 of 299), the three points of section 6
 Model                                  ``eco-model-check``        16 self-checks and 12 cases pass
 =====================================  =========================  ==============================================
 
@@ -365,21 +397,30 @@ The first draws left survivors in logic of ``bsu`` that the patched testbench
 now reaches: a write decode of one amplitude table entry (answered by reading
 both tables back after loading them in ascending and in descending order), a
 frame start met while in frame (the frame sent twice) and the read data after
-a write. The survivors that remain are listed below. None is in logic that
-the patch changes.
+a write. Four more are caught by the phases that both revisions run (section
+2): the equal term of amplitude bit 6 in the compare with entry 27 of bank 1
+(seed 2) by ``list_order`` in ``overflow``, the test-mode bypass of the ring
+reset inverted (seed 2) and its ``rst_n`` inverted (seed 4) by the test-mode
+phase of ``ring_reset``, and bit 17 of the read mux stuck at 0 (seed 4) by
+``removal_frames`` in ``frame``. The survivors that remain are listed below.
+None is in logic that the patch changes.
 
 ==========================================================  ===================================================
 Mutant                                                      Reason it survives
 ==========================================================  ===================================================
-``bsu_cdc_handshake``, ``ring_idle`` stuck at 1 (seed 2)    It shows only when a command reaches the node after
-                                                            a ring reset while the handshake is still busy,
-                                                            which no run times
-``bsu_reset_sync``, the test-mode bypass inverted (seed 2)  The testbench holds ``test_mode`` low (section 6)
+``bsu_cdc_handshake``, ``ring_idle`` stuck at 1 (seed 2)    It shows only when a command ends at the node while
+                                                            the ring side still sees the acknowledge of a
+                                                            command cut by a ring reset. The reset drops the
+                                                            request at its first edge, the core lowers the
+                                                            acknowledge within four ``clk`` cycles, and the
+                                                            ring side sees it fall within three ``ring_clk``
+                                                            cycles. A command needs the four cycles of the
+                                                            shortest ring reset and six more bytes. No input
+                                                            within the reset rule (block specification,
+                                                            section 10.1) changes an output
 ``bsu_buffer_ctrl``, reset value of ``drain_bank`` stuck    The drain pointer steps over the three FREE
 at 1 (seed 2)                                               buffers in three cycles after reset and stops at
                                                             buffer 0, bank 0, before any tile can drain
-``bsu_cand_list``, the equal term of one bit of the         Open. It needs an insertion order that meets that
-amplitude compare in one entry of bank 1 inverted (seed 2)  bit of that entry, and has no case yet
 ``bsu_halo_engine``, bit 1 of ``zone_step`` inverted        The four zones are looked up in another order and
                                                             all four are loaded, so the walk is unchanged
 ``bsu_halo_engine``, the load condition of ``tile_zone``,   After ``tile_ready`` the same zone is written again
@@ -387,9 +428,13 @@ amplitude compare in one entry of bank 1 inverted (seed 2)  bit of that entry, a
                                                             it holds
 ``bsu_halo_engine``, the clamp of the last zone row         It acts only on row 21 of the last tile row, which
 (seed 5)                                                    lies past the array and holds no return
-``bsu_regs``, bit 17 of the read mux (seed 4)               Only the counters reach it, after 2^17 events
 ``bsu_regs``, the zone map's clock gate always enabled,     No output uses the extra loads or reads
 and the halo model's port 0 always selected (seed 5)
+``bsu_sram``, ``csb1`` of the slot 1 macro of buffer 2      Open, not analysed yet
+stuck at 0 (``eco-mutants``, seed 4)
+``bsu_halo_engine``, the own-word condition of              Open, not analysed yet
+``column_first`` inverted, and ``!r_valid`` stuck at 1 in
+``pipe_empty`` (``eco-mutants``, seed 4, control)
 ==========================================================  ===================================================
 
 8.4 Own checks

@@ -141,6 +141,7 @@ module bsu_tb;
   // posedge j see the input of posedge j-2, so outputs must be at their reset
   // values when bits 2 and 3 are both low. Bits 2 to 4 all high mean that no
   // reset can act on the outputs, even with one more synchronizer stage.
+  // In test mode the synchronizers are bypassed, so bit 0 alone decides.
   logic [7:0] core_reset_history = 8'hFF;
   logic [7:0] ring_reset_history = 8'hFF;
 
@@ -172,18 +173,26 @@ module bsu_tb;
   end
 
   function automatic logic core_held();
+    if (test_mode)
+      return !core_reset_history[0];
     return !core_reset_history[2] && !core_reset_history[3];
   endfunction
 
   function automatic logic core_settled();
+    if (test_mode)
+      return core_reset_history[0];
     return &core_reset_history[4:2];
   endfunction
 
   function automatic logic ring_held();
+    if (test_mode)
+      return !ring_reset_history[0];
     return !ring_reset_history[2] && !ring_reset_history[3];
   endfunction
 
   function automatic logic ring_settled();
+    if (test_mode)
+      return ring_reset_history[0];
     return &ring_reset_history[4:2];
   endfunction
 
@@ -1045,6 +1054,216 @@ module bsu_tb;
   endtask
 
   // ===========================================================================
+  // Rank order of the candidate list
+  // ===========================================================================
+
+  localparam int          ORDER_CANDIDATES  = 30;
+  localparam int          ORDER_NEIGHBOUR   = 4000;
+  localparam logic [11:0] ORDER_COEFFICIENT = 12'd1024;
+  localparam logic [5:0]  ORDER_WINDOW      = 6'd1;
+  localparam logic [9:0]  ORDER_HALO_WORD   = REG_HALO_MODEL + {3'd0, 3'd3, 3'd3};
+
+  // Candidates 27 to 29 agree in amplitude bits 12:7. Only 27 has bit 6 set,
+  // and 29 is above it in bits 5:0, so the compare of 29 with list entry 27
+  // turns on bit 6 alone. A wrong outcome there loses or repeats a walk.
+  function automatic logic [11:0] order_amplitude(input int candidate);
+    case (candidate)
+      27:      return 12'h850;
+      28:      return 12'h848;
+      29:      return 12'h830;
+      default: return 12'(4000 - 64 * candidate);
+    endcase
+  endfunction
+
+  // Candidates stand 4 pixels apart, so each walk meets only the other slot
+  // of its own pixel, at offset (0, 0).
+  function automatic int order_candidate(input int pixel);
+    int row;
+    int column;
+    row    = pixel / TILE_SIDE;
+    column = pixel % TILE_SIDE;
+    if (row % 4 != 0 || column % 4 != 0)
+      return -1;
+    if ((row / 4) * 6 + column / 4 >= ORDER_CANDIDATES)
+      return -1;
+    return (row / 4) * 6 + column / 4;
+  endfunction
+
+  // Counts and flags of a case whose records and words the bench wrote itself
+  task automatic set_built_case(input string name, input int tiles);
+    case_name       = name;
+    write_count     = 0;
+    record_count    = tiles * TILE_PIXELS;
+    word_count      = tiles * TILE_PIXELS;
+    alt_write_count = 0;
+    case_tiles      = tiles;
+    for (int tile = 0; tile < tiles; tile++) begin
+      tile_removed[tile][0]   = 0;
+      tile_saturated[tile][0] = 0;
+      for (int pixel = 0; pixel < TILE_PIXELS; pixel++) begin
+        tile_removed[tile][0]   += popcount_flag(expect_words[tile * TILE_PIXELS + pixel], 1);
+        tile_saturated[tile][0] += popcount_flag(expect_words[tile * TILE_PIXELS + pixel], 2);
+      end
+    end
+  endtask
+
+  task automatic build_order_case();
+    for (int tile = 0; tile < 2; tile++) begin
+      for (int pixel = 0; pixel < TILE_PIXELS; pixel++) begin
+        int          index;
+        int          candidate;
+        logic [9:0]  range_bin;
+        logic [11:0] amplitude;
+        logic [5:0]  width;
+        logic [12:0] scale;
+        logic [31:0] own;
+        logic [31:0] other;
+        index     = tile * TILE_PIXELS + pixel;
+        candidate = order_candidate(pixel);
+        own       = '0;
+        other     = '0;
+        stim[index] = {pixel == 0, pixel == 0 && tile == 0, 70'd0};
+        if (candidate >= 0) begin
+          range_bin = 10'(40 + 29 * candidate);
+          amplitude = order_amplitude(candidate);
+          width     = 6'(3 + candidate);
+          scale     = 13'((int'(amplitude) * int'(ORDER_COEFFICIENT)) >> 12);
+          stim[index][69:0] = {range_bin + 10'd1, 12'(ORDER_NEIGHBOUR), width, 7'd0,
+                               range_bin, amplitude, width, 7'd20};
+          own   = {range_bin, 1'b0, amplitude, width, 3'b100};
+          other = {range_bin + 10'd1, 13'(ORDER_NEIGHBOUR) - scale, width, 3'b000};
+        end
+        expect_words[index] = {pixel == 0, pixel == 0 && tile == 0, 5'(pixel / TILE_SIDE),
+                               5'(pixel % TILE_SIDE), other, own};
+      end
+    end
+    set_built_case("list_order", 2);
+  endtask
+
+  task automatic core_reset_stopped();
+    @(negedge clk);
+    rst_n = 1'b0;
+    shadow_core_reset();
+    #(RESET_MINIMUM_NS);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ring(10);
+    poll_expect(CLEAR_CORE_RESET, 8'h10, 8'h30, "core reset while stopped");
+    poll_expect(8'h00, 8'h00, 8'h30, "after clearing core_reset");
+  endtask
+
+  // Two tiles after a core reset, so that the second fills bank 1. Both use
+  // the default thresholds, and every update leaves its return far above
+  // the removal threshold.
+  task automatic test_list_order();
+    set_watchdog(200000);
+    core_reset_stopped();
+    build_order_case();
+    reg_write(ORDER_HALO_WORD, {6'd0, ORDER_WINDOW, ORDER_COEFFICIENT}, 1'b0);
+    reg_write(REG_CONTROL, 24'h1, 1'b0);
+    pk_valid_percent = 100;
+    pc_ready_mode    = READY_BURSTS;
+    pc_ready_percent = 85;
+    check_word_rate  = 1'b0;
+    start_case_stream();
+    wait_case_done(100000);
+    check_counters();
+    $display("bench: list_order: %0d words checked", word_index);
+  endtask
+
+  // ===========================================================================
+  // Removal count past bit 17
+  // ===========================================================================
+
+  localparam int REMOVAL_TILES  = 150;
+  localparam int REMOVAL_TARGET = 1 << 17;
+
+  function automatic logic removal_candidate(input int row, input int column);
+    return (row == 3 || row == 10 || row == 17 || row == 21) &&
+           (column == 3 || column == 10 || column == 17 || column == 21);
+  endfunction
+
+  // Sixteen candidates a tile, none inside another's walk, whose walks
+  // together cover the tile. Every other return of the array shares their
+  // range and width and is removed by the first walk that reaches it.
+  task automatic build_removal_frames();
+    for (int tile = 0; tile < REMOVAL_TILES; tile++) begin
+      int         origin_x;
+      int         origin_y;
+      logic       first_tile;
+      logic [9:0] range_bin;
+      logic [5:0] width;
+      origin_x   = 19 * (tile % 140 % 14);
+      origin_y   = 19 * (tile % 140 / 14);
+      first_tile = (tile % 140 == 0);
+      range_bin  = 10'(200 + tile);
+      width      = 6'(tile % 64);
+      for (int pixel = 0; pixel < TILE_PIXELS; pixel++) begin
+        int          row;
+        int          column;
+        int          index;
+        logic        in_array;
+        logic        candidate;
+        logic        covered;
+        logic [34:0] plain;
+        logic [31:0] kept;
+        logic [31:0] removed;
+        logic [31:0] own;
+        row       = pixel / TILE_SIDE;
+        column    = pixel % TILE_SIDE;
+        index     = tile * TILE_PIXELS + pixel;
+        in_array  = (origin_x + column < 256) && (origin_y + row < 192);
+        candidate = in_array && removal_candidate(row, column);
+        covered   = 1'b0;
+        for (int dy = -3; dy <= 3; dy++)
+          for (int dx = -3; dx <= 3; dx++)
+            if (removal_candidate(row + dy, column + dx) &&
+                origin_x + column + dx < 256 && origin_y + row + dy < 192)
+              covered = 1'b1;
+        plain   = {range_bin, 12'd100, width, 7'd0};
+        kept    = {range_bin, 13'd100, width, 3'b000};
+        removed = {range_bin, 13'd0, width, 3'b010};
+        own     = {range_bin, 13'd4095, width, 3'b100};
+        stim[index]         = {pixel == 0, pixel == 0 && first_tile, 70'd0};
+        expect_words[index] = {pixel == 0, pixel == 0 && first_tile, 5'(row), 5'(column), 64'd0};
+        if (candidate) begin
+          stim[index][69:0]         = {plain, range_bin, 12'd4095, width, 7'd20};
+          expect_words[index][63:0] = {removed, own};
+        end else if (in_array) begin
+          stim[index][69:0]         = {plain, plain};
+          expect_words[index][63:0] = covered ? {removed, removed} : {kept, kept};
+        end
+      end
+    end
+    set_built_case("removal_frames", REMOVAL_TILES);
+  endtask
+
+  // A frame and ten tiles of the next after a core reset, with a coefficient
+  // of 4095 at every offset of zone 0, so that REMOVE_COUNT passes 2^17.
+  task automatic test_removal_count();
+    int removals;
+    build_removal_frames();
+    removals = 0;
+    for (int tile = 0; tile < case_tiles; tile++)
+      removals += tile_removed[tile][0];
+    if (removals < REMOVAL_TARGET)
+      fail($sformatf("removal_frames: %0d removals do not reach %0d", removals, REMOVAL_TARGET));
+    set_watchdog(case_cycles());
+    core_reset_stopped();
+    for (int dy = 0; dy < 7; dy++)
+      for (int dx = 0; dx < 7; dx++)
+        reg_write(REG_HALO_MODEL + {3'd0, 3'(dy), 3'(dx)}, 24'h000FFF, 1'b0);
+    reg_write(REG_CONTROL, 24'h1, 1'b0);
+    pk_valid_percent = 100;
+    pc_ready_mode    = READY_HIGH;
+    check_word_rate  = 1'b1;
+    start_case_stream();
+    wait_case_done(case_cycles());
+    check_counters();
+    $display("bench: removal_frames: %0d words checked, %0d removals", word_index, removals);
+  endtask
+
+  // ===========================================================================
   // Register map, packets and overrun
   // ===========================================================================
 
@@ -1410,6 +1629,57 @@ module bsu_tb;
 
     wait_case_done(3 * case_cycles());
     check_counters();
+    test_mode_resets();
+  endtask
+
+  // ===========================================================================
+  // Resets in test mode
+  // ===========================================================================
+
+  // The block is stopped. Test mode also deselects the macros, so only the
+  // ring node and the reset values are judged while it is set.
+  task automatic test_mode_resets();
+    ring_drain();
+    wait_ring(6);
+    @(negedge ring_clk);
+    test_mode = 1'b1;
+    $display("bench: test mode set");
+
+    // pass-through with both resets high
+    foreign_packets(4);
+    ring_gap(2);
+    ring_drain();
+
+    // ring reset in mid-packet
+    for (int i = 0; i < 4; i++)
+      release_packet();
+    wait_ring(3);
+    ring_rst_n = 1'b0;
+    wait_ring(4);
+    ring_rst_n = 1'b1;
+    ring_drain();
+    wait_ring(4);
+    poll_expect(8'h00, 8'h00, 8'hFF, "status after a ring reset in test mode");
+
+    // core reset while stopped
+    @(negedge clk);
+    rst_n = 1'b0;
+    shadow_core_reset();
+    #(RESET_MINIMUM_NS);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ring(10);
+    poll_expect(CLEAR_CORE_RESET, 8'h10, 8'h30, "core reset in test mode");
+
+    // back to func once both histories are settled
+    @(negedge ring_clk);
+    test_mode = 1'b0;
+    wait_ring(4);
+    reg_expect(REG_CONTROL,          24'h0,          "CONTROL after a core reset in test mode");
+    reg_expect(REG_SAT_THRESHOLD,    SAT_DEFAULT,    "SAT_THRESHOLD after a core reset in test mode");
+    reg_expect(REG_REMOVE_THRESHOLD, REMOVE_DEFAULT, "REMOVE_THRESHOLD after a core reset in test mode");
+    check_halo_kept(3, "halo model after resets in test mode");
+    $display("bench: resets in test mode checked");
   endtask
 
   // ===========================================================================
@@ -1641,13 +1911,19 @@ module bsu_tb;
     case (test_name)
       "workload":     test_workload();
       "backpressure": test_backpressure();
-      "frame":        test_frame();
+      "frame":        begin
+        test_frame();
+        test_removal_count();
+      end
       "edges":        test_small("edges");
       "sticky":       begin
         test_small("sticky");
         test_framing();
       end
-      "overflow":     test_small("overflow");
+      "overflow":     begin
+        test_small("overflow");
+        test_list_order();
+      end
       "config":       test_config();
       "kill":         test_kill();
       "core_reset":   test_core_reset();
