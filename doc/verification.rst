@@ -430,12 +430,38 @@ at 1 (seed 2)                                               buffers in three cyc
 (seed 5)                                                    lies past the array and holds no return
 ``bsu_regs``, the zone map's clock gate always enabled,     No output uses the extra loads or reads
 and the halo model's port 0 always selected (seed 5)
-``bsu_sram``, ``csb1`` of the slot 1 macro of buffer 2      Open, not analysed yet
-stuck at 0 (``eco-mutants``, seed 4)
-``bsu_halo_engine``, the own-word condition of              Open, not analysed yet
-``column_first`` inverted, and ``!r_valid`` stuck at 1 in
-``pipe_empty`` (``eco-mutants``, seed 4, control)
+``bsu_sram``, ``csb1`` of the slot 1 macro of buffer 2      The stuck pin drives the macro's ``csb1`` and the
+stuck at 0 (``eco-mutants``, seed 4)                        read tracking register, so the macro reads at
+                                                            ``tile_addr1`` and its capture register loads in
+                                                            every cycle. The engine uses that register only in
+                                                            stage M of a walk of buffer 2, after a read at the
+                                                            same address that the design issues as well, and
+                                                            every extra word is replaced before such a use. An
+                                                            extra read that meets a port-0 write of its address
+                                                            leaves the write intact in the macro model, and
+                                                            only the read data is undefined. No output changes
+``bsu_halo_engine``, the own-word condition of              ``column_first`` is then loaded in every cycle but
+``column_first`` inverted, and ``!r_valid`` stuck at 1 in   the own-word cycle, from ``cand_pixel``, which
+``pipe_empty`` (``eco-mutants``, seed 4, control)           changes only at a select. The first walk row has at
+                                                            least four pixels, so the register holds the
+                                                            current candidate's value before the first row end
+                                                            reads it. ``r_valid`` is high only in the cycle
+                                                            after ``a_valid``, and a walk keeps ``a_valid``
+                                                            high for the own word and at least 16 neighbours,
+                                                            so ``m_valid`` is high whenever ``r_valid`` is high
+                                                            and ``a_valid`` low. A reset clears every stage bit
+                                                            together. Neither mutant changes an output
 ==========================================================  ===================================================
+
+The reasons of the three seed-4 rows rest on reading the RTL and the mutated
+netlist, not on a proof. For the engine row, the two facts it uses (``m_valid``
+is high whenever ``r_valid`` is high and ``a_valid`` low, and ``column_first``
+holds the candidate's first column at every row end of the mutant's walk) were
+proved with a model checker on a scratch model of the engine that is not kept
+in the repository, and a direct equivalence check of the mutant engine did not
+finish. The row of ``bsu_sram`` rests on the SRAM's simulation model, in which
+a read and a write of one address leave the write intact. The block
+specification, section 3.1, gives only undefined read data for that case.
 
 8.4 Own checks
 --------------
