@@ -133,17 +133,17 @@ every model and are estimates, with the 10% derate that sign-off applies to
 cells with only a typical view. The SDC files source ``/opt/signoff/sdc.tcl``
 for the port budgets, which count from the mean clock arrival.
 
-The views of ``bsu`` were last written from the routed block of run F15 (a
-clean ``make signoff`` of commit c0fdb95, release 1.0), whose sign-off
-passes with no pending row and whose layout equals those of runs F12 and F14
-(run record E15, section 6). Setup and hold slack of the block in those
+The views of ``bsu`` were last written from the routed block of run F17 (a
+clean ``make signoff`` of commit 873523c, release 1.0), whose sign-off
+passes with no pending row and whose layout equals those of runs F12, F14
+and F15 (run record F17). Setup and hold slack of the block in those
 views' own sessions: +0.409 ns and +0.391 ns at ss_100C_1v60, +2.298 ns and
 +0.120 ns at tt_025C_1v80, +2.973 ns and +0.049 ns at ff_n40C_1v95. The
 port registers of ``clk`` stand within sign-off's window around the clock's
 mean arrival in both modes at every corner, and its macros' clock pins
 within 0.239 ns of it at ss, so a top can time the port budgets against the
 mean. The changed revision ``bsu_eco`` is not signed off: its views, written
-from run F15's changed block (ECO scripts of b6c41f7; setup +0.201 /
+from run F17's changed block (equal to run F15's; setup +0.201 /
 +2.305 / +2.976 ns and hold +0.357 / +0.098 / +0.038 ns at ss / tt / ff in
 their sessions), meet timing and clock-pin slew, and carry its slew and
 capacitance misses (147 pins over the slew limit at ss, one over the

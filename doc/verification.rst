@@ -493,8 +493,8 @@ left unjudged there, so the item stands in ``signoff/pending`` as a ``tool:``
 row, and the base revision's early run on its stitched placement, with the
 same constraints, stands in.
 
-On the routed changed revision of run F15 (ECO scripts of b6c41f7, run
-record E15), sign-off's ``equiv`` (6 of 6 items), ``frozen`` (8 of 8),
+On the routed changed revision of run F17 (the release run of 873523c,
+whose changed layout equals run F15's, run record F17), sign-off's ``equiv`` (6 of 6 items), ``frozen`` (8 of 8),
 ``gatesim`` (24 of 24), ``rtl`` (7 of 7) and the layout checks passed,
 ``make eco-check`` passed and ``make eco-check-fails`` saw the check fail on
 the damaged copy (a macro moved and a new flop, ``cand_width[0]``, on a

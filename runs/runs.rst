@@ -134,6 +134,11 @@ F15    c0fdb95    release          +0.409    0.000     +0.311 s  n/a       0    
 F15e   b6c41f7    sign-off         +0.201    0.000     +0.038    n/a       0      557,257     bsu_eco, 147 slew pins
 F15b   b7b0ab6    sign-off         +0.204    0.000     +0.040    n/a       n/a    n/a         149 slew pins, not kept
 F15e   458d3ed    release          +0.201    0.000     +0.038    n/a       0      557,257     --release FAIL: electrical
+F16    1684206    base ECO stage   n/a       n/a       n/a       n/a       n/a    n/a         stopped for new bench phases
+F17    873523c    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     SIGNOFF PASS, release run
+F17    873523c    release          +0.409    0.000     +0.311 s  n/a       0      551,030     --release PASS, 30 passed
+F17e   873523c    sign-off         +0.201    0.000     +0.038    n/a       0      557,257     bsu_eco OPEN: electrical
+F17e   873523c    release          +0.201    0.000     +0.038    n/a       0      557,257     --release FAIL: electrical
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
 The area marked * is Yosys's chip area, macros included.
@@ -165,4 +170,5 @@ The records below give cause, fix and figures of each run.
 * E11 Repair of the changed revision on its extracted block (E11 to E14),
   and run F14, the clean run that signs off the base revision
 * E15 The width rule in stage U and the ECO stage's places (E15 to E21),
-  and run F15, the clean run of release 1.0
+  and run F15
+* F17 Clean run of release 1.0 (F16, F17)

@@ -11,7 +11,7 @@ with a flag word for every return. It is one flat sky130hd block with seven
 ![Routed block](runs/route.png)
 
 The picture is the routed block of run F12 (a clean `make signoff` of
-7d983b9, whose layout runs F14 and F15 repeat exactly), drawn from its GDS by `scripts/gds_picture.py` (the script of
+7d983b9, whose layout runs F14, F15 and F17 repeat exactly), drawn from its GDS by `scripts/gds_picture.py` (the script of
 `make picture-routed`): the seven SRAMs dark, the met5 supply straps across
 the block, and the signal wiring of the central channel, where the engine
 and the list banks stand, between the two macro rows. The placed block of
@@ -19,49 +19,48 @@ run R7, with the registers coloured by unit, is in `runs/place.png`.
 
 ## Release 1.0
 
-Release 1.0 is the layouts of run F15 with the files of commit 458d3ed,
-which its release runs read: `make signoff` from a clean clone of c0fdb95
-at 8 threads, whose changed-revision steps ran the ECO scripts of b6c41f7
-(run record E15, section 6); the commits after 458d3ed change only the
-README, run records and documents. Between c0fdb95 and 458d3ed only `eco/`, `doc/`,
-`signoff/bsu_eco.toml` and `signoff/pending` changed; no step of the base
-revision reads them but its sign-off, which reads `signoff/pending` for
-`bsu` rows, of which there are none. `eco/eco_fix.tcl` differs from
-b6c41f7's by a comment.
+Release 1.0 is run F17: `make signoff` from a clean clone of 873523c at
+8 threads, run once from start to end (2 h 31 min, `signoff: 14 passed, 0
+failed`), and the two `--release` runs on its layouts (run record F17).
+The commits after 873523c change only the README, run records and
+documents. F17's final databases of both revisions equal run F15's byte
+for byte, so the layout figures of F15 hold for the release.
 
-- The base revision `bsu` is **signed off**: F15's sign-off run gave
+- The base revision `bsu` is **signed off**: F17's sign-off run gave
   **SIGNOFF PASS bsu: 29 passed** with no `bsu` row in `signoff/pending`,
   every own step of the base revision passed, and `signoff run
-  signoff/bsu.toml --release` on F15's layout gave **SIGNOFF PASS bsu: 30
-  passed**. F15's final database and DEF equal runs F14's and F12's byte
-  for byte.
+  signoff/bsu.toml --release` on F17's layout gave **SIGNOFF PASS bsu: 30
+  passed**.
 - The changed revision `bsu_eco` is **not signed off**. It meets setup,
   hold, clock-pin slew, routing, antennas, DRC, LVS, equivalence, the
   frozen-design check and the 400-cell goal, and misses the slew limit on
   147 pins at ss (24 at tt, 10 at ff) and the capacitance limit on one pin
-  at ss, with 397 of its 400 changes spent. `signoff run
-  signoff/bsu_eco.toml --release` on F15's changed layout gave **SIGNOFF
-  FAIL bsu_eco: 30 passed; failed: electrical** (not applicable: lock,
-  levels, faults): a release run admits no open row, and the electrical
-  check fails only where its two pending rows stand. The slew and capacitance targets stayed missed after
-  three different attempts (below), so the rows in `signoff/pending` give
-  the best figures and causes, and the release goes on from F15's routed
-  databases of both revisions.
+  at ss, with 397 of its 400 changes spent. F17's sign-off run gave
+  SIGNOFF OPEN bsu_eco with 29 checks passed and only the electrical check
+  open, and `signoff run signoff/bsu_eco.toml --release` on F17's changed
+  layout gave **SIGNOFF FAIL bsu_eco: 30 passed; failed: electrical** (not applicable: lock, levels, faults): a release run admits no open row, and
+  the electrical check fails only where its two pending rows stand. The
+  slew and capacitance targets stayed missed after three different
+  attempts (below), so the rows in `signoff/pending` give the best figures
+  and causes, and the release goes on from F17's routed databases of both
+  revisions.
 
 `make signoff` builds both revisions' routed databases, GDS, netlists and
 hand-off views (`make handoff`, `make eco-handoff`) from the repository; the
 ECO scripts are in `eco/`, and the ECO patch is `eco/rtl.patch` with the
 netlist logic `eco/eco_logic.sv` (testbench and model changes in
 `eco/tb.patch` and `eco/model.patch`). `runs/signoff.csv` holds the figures
-that F15's sign-off runs recorded (written by `signoff run --record`).
+that F17's sign-off runs recorded (written by `signoff run --record`),
+which equal F15's.
 
 ## Targets and results
 
 The targets are the specification's. Every figure names its run (records in
 `runs/`) and the commit it came from. The `bsu` figures come from runs F12
-and F14 and hold for F15, whose layout equals theirs (run records F11 and
-E11); the `bsu_eco` figures come from run F15's changed revision, commit
-b6c41f7 (run record E15).
+and F14 and hold for F15 and F17, whose layouts equal theirs (run records
+F11, E11 and F17); the verification figures of `bsu` come from F17. The
+`bsu_eco` figures come from run F15's changed revision, commit b6c41f7
+(run record E15), whose layout F17 (873523c) repeats byte for byte.
 
 Three causes found since run F9 gave most of the base revision's closure
 (run record F11):
@@ -96,7 +95,7 @@ E15):
   placed, keeps estimated places out of the macros, and weights the nets
   of macro inputs; clock leaves take 8 loads free.
 
-| Target | Limit | `bsu` measured | Run, commit | `bsu_eco` measured (run F15, b6c41f7) |
+| Target | Limit | `bsu` measured | Run, commit | `bsu_eco` measured (runs F15, b6c41f7, and F17, 873523c) |
 |---|---|---|---|---|
 | Setup, func, 5% OCV, 0.4 ns uncertainty, 13.333 ns | slack >= 0 | +0.409 ns at ss_100C_1v60 (F9 -0.520 ns), +2.261 ns at tt, +2.947 ns at ff | F14, 9c71743 (equal to F12, 7d983b9) | +0.201 ns at ss, TNS 0 (F14 -1.153 ns); +2.268 ns at tt, +2.950 ns at ff |
 | Hold, func, all corners, 0.05 ns uncertainty | slack >= 0 | +0.391 ns (ss), +0.120 ns (tt), +0.049 ns (ff) | F14, 9c71743 (equal to F12, 7d983b9) | +0.357 / +0.098 / +0.038 ns |
@@ -112,10 +111,10 @@ E15):
 | Cells at first synthesis | about 36,000 | 38,959 at `LIST_DEPTH` 64 | S1, 41dbf20 | n/a |
 | Cells at RTL freeze | about 36,000 | 43,230 at `LIST_DEPTH` 64 (43,223 in F12's synthesis) | P4, 359dab2 | n/a |
 | Outline | 3:2 at 46% starting utilization | 2754.32 x 1836.21 um, 46.06% starting, 52.27% after routing (no fill) | F14, 9c71743 (equal to F12, 7d983b9) | 52.39% after routing (no fill) |
-| Testbench on RTL | BENCH PASS in every run | 16 of 16 items | F14, 9c71743 (equal to F12, 7d983b9) | 16 of 16 items in sign-off |
-| Gate-level runs, synthesized and final netlists | every run passes | 24 of 24 | F14, 9c71743 (equal to F12, 7d983b9) | 24 of 24 |
-| Coverage | 90% lines and branches | 99.65% lines, 98.65% branches, no exclusion (passes in sign-off) | F14, 9c71743 (equal to F12, 7d983b9) | 99.65% lines, 98.66% branches |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 (passes in sign-off) | B1, c355d3e; F14, 9c71743 | 29 of 30, 19 of 20 in sign-off; the draw from the changed modules reaches the width check, the floor's OR and the new registers (`make eco-mutants-changed`, 2a6205a) |
+| Testbench on RTL | BENCH PASS in every run | 16 of 16 items | F17, 873523c | 16 of 16 items in sign-off (F17) |
+| Gate-level runs, synthesized and final netlists | every run passes | 24 of 24 | F17, 873523c | 24 of 24 (F17) |
+| Coverage | 90% lines and branches | 99.65% lines (574 of 576), 98.99% branches (294 of 297), no exclusion (passes in sign-off; F14 98.65% branches) | F17, 873523c | 99.65% lines (577 of 579), 99.00% branches (296 of 299) in sign-off (F17) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 (passes in sign-off) | B1, c355d3e; F17, 873523c | 29 of 30, 19 of 20 in sign-off (F17); the draw from the changed modules reaches the width check, the floor's OR and the new registers (`make eco-mutants-changed`, 2a6205a) |
 | Equivalence, final netlist to synthesized and to RTL | proved | equiv 6 of 6, rtl 7 of 7; 13 of 17,108 compare points of rtl rest on 20,000 random cycles, not a proof | F14, 9c71743 (equal to F12, 7d983b9) | equiv 6 of 6, rtl 7 of 7 (14 of 17,202 points on random cycles, not a proof), `frozen` 8 of 8 |
 | Scan | every flop, 8 chains | 5,508 flops, chains of 764 to 765 and 154, all shift intact on the final netlist; 0.134 m of scan wire in band order (F9 1.42 m) | `make scan-shift-final`, F12, 7d983b9 | 5,540 flops, chains of 769 to 770 and 154, all shift intact (`make eco-scan-shift`) |
 | Global route overflow | 0 | 0 | F14, 9c71743 (equal to F12, 7d983b9) | 0 in the ECO stage's incremental route |
@@ -158,9 +157,9 @@ Open items, beside the rows above that miss:
 - The early sign-off run of `bsu_eco` lists one `tool:` row in
   `signoff/pending`: on the unstitched netlist the two scan false paths fail
   as matching no path, where the command's help says that exception
-  matching is left unjudged there. It was run again with sign-off 1.6d in
-  this session, on the synthesized netlist of the changed revision, with the
-  same result. The base revision's early run on the stitched
+  matching is left unjudged there. It was run again with sign-off 1.6d on
+  873523c (`make eco-early`), on the synthesized netlist of the changed
+  revision, with the same result. The base revision's early run on the stitched
   placement, with the same constraints, stands in.
 - Clock nets have no non-default rule and are not routed ahead of the signal
   nets: a rule of twice the spacing stalled global routing (route record,
@@ -196,15 +195,15 @@ with an empty HOME (27 steps passed, 0 failed). The block is flat, so sign-off t
 netlist, the four-state reset check, the clock report, the floorplan and
 density checks, the port-trace comparison and the hand-off views, then the
 changed revision's ECO stage, its sign-off run, own check, scan shift and
-hand-off views, and counts the steps that fail. Run F15 took 1 h 11 min at
-8 threads from synthesis to the base revision's GDS, then 27 min for the
-base revision's sign-off run and own steps. The changed revision's part,
-with the scripts of b6c41f7, took 37 min from the patch to its GDS (patch
-and ECO stage 3 min, route 11 min, the two repair passes with their
-extractions 22 min), 20 min for its sign-off run and 10 min for its own
-checks and hand-off views, with a CI dry run beside it. F14 had taken
-2 h 08 min to the base revision's GDS with trial runs beside it on the same
-cores, and F9 5 h 20 min to the end of its sign-off.
+hand-off views, and counts the steps that fail. Run F17 took 2 h 31 min
+at 8 threads: 1 h 03 min from synthesis to the base revision's GDS, 27 min
+for the base revision's sign-off run and own steps, 38 min from the patch
+to the changed revision's GDS (patch and ECO stage 4 min, route 11 min, the
+two repair passes with their extractions 22 min), 20 min for its sign-off
+run and 3 min for its own checks and hand-off views. F15 and F14 had taken
+1 h 11 min and 2 h 08 min to the base revision's GDS with trial runs
+beside them on the same cores, and F9 5 h 20 min to the end of its
+sign-off.
 
 | Target | What it does |
 |---|---|
