@@ -187,7 +187,7 @@ and the steps on the sources in a second one beside it, within 15 cores. Each
 step writes its log to `build/ci/`, and the end of a failed step's log is
 printed. It also runs the changed revision's model checks, bench, mutants
 and coverage, its early sign-off run on its synthesized netlist, and its
-checks that must fail. From a clean clone of bf8e4a4 it took 11 min 10 s
+checks that must fail. From a clean clone of 2061365 it took 11 min 18 s
 with an empty HOME (27 steps passed, 0 failed). The block is flat, so sign-off timing is already flat timing.
 
 `make signoff` rebuilds the block to GDS and runs, one after the other,
