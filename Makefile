@@ -345,7 +345,8 @@ $(BUILD)/place.v: $(BUILD)/place.odb
 scan-shift: $(BUILD)/place.v
 	bash scripts/scan_shift.sh $(BUILD)/place.v
 
-# The check must reject a chain with a scan input tied low and a chain cut short
+# The check must reject a chain with a scan input tied low, a chain cut short
+# and a chain that ends on a synchronizer first stage
 scan-shift-fails: $(BUILD)/place.v
 	! bash scripts/scan_shift.sh --fault tie $(BUILD)/place.v > $(BUILD)/scan_fault_tie.log 2>&1
 	grep -q "^scan: chain 3 FAIL" $(BUILD)/scan_fault_tie.log
@@ -353,6 +354,9 @@ scan-shift-fails: $(BUILD)/place.v
 	! bash scripts/scan_shift.sh --fault swap $(BUILD)/place.v > $(BUILD)/scan_fault_swap.log 2>&1
 	grep -q "^scan: chains 0 to 6 differ" $(BUILD)/scan_fault_swap.log
 	grep -q "^SCAN SHIFT FAIL" $(BUILD)/scan_fault_swap.log
+	! bash scripts/scan_shift.sh --fault end $(BUILD)/place.v > $(BUILD)/scan_fault_end.log 2>&1
+	grep -q "^scan: chain [0-7] ends on the synchronizer first stage " $(BUILD)/scan_fault_end.log
+	grep -q "^SCAN SHIFT FAIL" $(BUILD)/scan_fault_end.log
 	@echo "scan_shift rejects the broken chains"
 
 # ------------------------------------------------------------------------------

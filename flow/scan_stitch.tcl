@@ -83,7 +83,7 @@ lappend chains [snake $domain(ring_clk) $band_height]
 # A chain must not end on the first stage of a synchronizer, whose output
 # would then reach scan_out unsynchronized. Such a register moves to the front.
 proc first_stage {inst} {
-    return [regexp {(^|\.)meta(\\?\[[0-9]+\\?\])?\$} [$inst getName]]
+    return [regexp {(^|\.)meta(\\?\[[0-9]+\\?\])?$} [$inst getName]]
 }
 
 # ------------------------------------------------------------------------------

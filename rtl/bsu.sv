@@ -37,7 +37,9 @@ module bsu #(
 );
 
   // Resets
+  logic             core_port_reset;
   logic             core_reset;
+  logic             ring_port_reset;
   logic             ring_reset;
 
   // Ring commands
@@ -159,17 +161,19 @@ module bsu #(
   // --------------------------------------------------------------------------
 
   bsu_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .port_reset (core_port_reset),
+    .reset      (core_reset)
   );
 
   bsu_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n     (ring_rst_n),
-    .test_mode (test_mode),
-    .reset     (ring_reset)
+    .clk        (ring_clk),
+    .rst_n      (ring_rst_n),
+    .test_mode  (test_mode),
+    .port_reset (ring_port_reset),
+    .reset      (ring_reset)
   );
 
   // --------------------------------------------------------------------------
@@ -177,21 +181,22 @@ module bsu #(
   // --------------------------------------------------------------------------
 
   bsu_ring_node u_ring_node (
-    .ring_clk       (ring_clk),
-    .ring_reset     (ring_reset),
-    .ring_in_data   (ring_in_data),
-    .ring_in_valid  (ring_in_valid),
-    .ring_out_data  (ring_out_data),
-    .ring_out_valid (ring_out_valid),
-    .cmd_start      (ring_cmd_start),
-    .cmd_write      (ring_cmd_write),
-    .cmd_addr       (ring_cmd_addr),
-    .cmd_wdata      (ring_cmd_wdata),
-    .idle           (ring_idle),
-    .rsp_valid      (ring_rsp_valid),
-    .rsp_refused    (ring_rsp_refused),
-    .rsp_rdata      (ring_rsp_rdata),
-    .core_in_reset  (core_in_reset_ring)
+    .ring_clk        (ring_clk),
+    .ring_port_reset (ring_port_reset),
+    .ring_reset      (ring_reset),
+    .ring_in_data    (ring_in_data),
+    .ring_in_valid   (ring_in_valid),
+    .ring_out_data   (ring_out_data),
+    .ring_out_valid  (ring_out_valid),
+    .cmd_start       (ring_cmd_start),
+    .cmd_write       (ring_cmd_write),
+    .cmd_addr        (ring_cmd_addr),
+    .cmd_wdata       (ring_cmd_wdata),
+    .idle            (ring_idle),
+    .rsp_valid       (ring_rsp_valid),
+    .rsp_refused     (ring_rsp_refused),
+    .rsp_rdata       (ring_rsp_rdata),
+    .core_in_reset   (core_in_reset_ring)
   );
 
   bsu_cdc_handshake u_cdc (
@@ -261,6 +266,7 @@ module bsu #(
 
   bsu_ingest u_ingest (
     .clk              (clk),
+    .port_reset       (core_port_reset),
     .reset            (core_reset),
     .scan_en          (scan_en),
     .pk_valid         (pk_valid),
@@ -408,6 +414,7 @@ module bsu #(
 
   bsu_drain u_drain (
     .clk               (clk),
+    .port_reset        (core_port_reset),
     .reset             (core_reset),
     .scan_en           (scan_en),
     .drain_ready       (drain_ready),

@@ -5,6 +5,7 @@
 
 module bsu_drain (
   input  logic             clk,
+  input  logic             port_reset,
   input  logic             reset,
   input  logic             scan_en,
 
@@ -184,14 +185,20 @@ module bsu_drain (
   // --------------------------------------------------------------------------
 
   // pc_ready enables the load in its own cycle, so the link takes one word
-  // a cycle.
+  // a cycle. pc_valid takes the reset one edge before the rest of the unit.
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      pc_valid <= 1'b0;
+    end else if (output_load) begin
+      pc_valid <= source_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      pc_valid   <= 1'b0;
       out_row    <= 5'd0;
       out_column <= 5'd0;
     end else if (output_load) begin
-      pc_valid <= source_valid;
       if (source_valid) begin
         if (out_column != LAST_INDEX) begin
           out_column <= out_column + 5'd1;

@@ -5,6 +5,7 @@
 
 module bsu_ingest (
   input  logic        clk,
+  input  logic        port_reset,
   input  logic        reset,
   input  logic        scan_en,
 
@@ -114,14 +115,21 @@ module bsu_ingest (
   assign head            = skid_data[skid_read];
   assign skid_count_next = skid_count + 2'(push) - 2'(pop);
 
+  // pk_ready takes the reset one edge before the skid buffer does
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      pk_ready <= 1'b0;
+    end else begin
+      pk_ready <= (skid_count_next != 2'd2);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      pk_ready   <= 1'b0;
       skid_count <= 2'd0;
       skid_write <= 1'b0;
       skid_read  <= 1'b0;
     end else begin
-      pk_ready   <= (skid_count_next != 2'd2);
       skid_count <= skid_count_next;
       skid_write <= skid_write ^ push;
       skid_read  <= skid_read ^ pop;

@@ -5,6 +5,7 @@
 
 module bsu_ring_node (
   input  logic        ring_clk,
+  input  logic        ring_port_reset,
   input  logic        ring_reset,
 
   // Ring
@@ -32,6 +33,7 @@ module bsu_ring_node (
   localparam logic [1:0] OP_POLL  = 2'd3;
 
   // Packet decode
+  logic        in_valid;
   logic [2:0]  position;
   logic        addressed;
   logic [1:0]  operation;
@@ -57,15 +59,18 @@ module bsu_ring_node (
   // Packet decode
   // ------------------------------------------------------------------------
 
-  assign packet_end  = ring_in_valid && (position == 3'd5);
+  // The node takes no byte once its port registers are in reset, one edge
+  // before the rest of the node is.
+  assign in_valid    = ring_in_valid && !ring_port_reset;
+  assign packet_end  = in_valid && (position == 3'd5);
   assign command_end = packet_end && addressed && (operation == OP_WRITE || operation == OP_READ);
   assign poll_end    = packet_end && addressed && (operation == OP_POLL);
   assign cmd_write   = (operation == OP_WRITE);
-  assign poll_reply  = ring_in_valid && addressed && (operation == OP_POLL) && (position >= 3'd2);
+  assign poll_reply  = in_valid && addressed && (operation == OP_POLL) && (position >= 3'd2);
 
   // Byte position, restarted by a gap
   always_ff @(posedge ring_clk) begin
-    if (ring_reset || !ring_in_valid || packet_end) begin
+    if (ring_reset || !in_valid || packet_end) begin
       position <= 3'd0;
     end else begin
       position <= position + 3'd1;
@@ -77,9 +82,9 @@ module bsu_ring_node (
     if (ring_reset) begin
       addressed <= 1'b0;
       operation <= 2'd0;
-    end else if (ring_in_valid && position == 3'd0) begin
+    end else if (in_valid && position == 3'd0) begin
       addressed <= (ring_in_data == NODE_ADDRESS);
-    end else if (ring_in_valid && position == 3'd1) begin
+    end else if (in_valid && position == 3'd1) begin
       operation <= ring_in_data[7:6];
     end
   end
@@ -88,7 +93,7 @@ module bsu_ring_node (
   // The operation and these fields change again at byte 1 of the next
   // packet at the earliest, so they hold through the launch cycle.
   always_ff @(posedge ring_clk) begin
-    if (ring_in_valid) begin
+    if (in_valid) begin
       case (position)
         3'd1:    cmd_addr[9:8]    <= ring_in_data[1:0];
         3'd2:    cmd_addr[7:0]    <= ring_in_data;
@@ -116,7 +121,7 @@ module bsu_ring_node (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (ring_port_reset) begin
       ring_out_valid <= 1'b0;
       ring_out_data  <= 8'd0;
     end else begin

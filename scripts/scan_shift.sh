@@ -4,7 +4,7 @@
 # ==============================================================================
 set -Eeuo pipefail
 
-usage="usage: scripts/scan_shift.sh [--fault tie|swap] NETLIST.v"
+usage="usage: scripts/scan_shift.sh [--fault tie|swap|end] NETLIST.v"
 
 # Exit status 1 is kept for a failed check; every other failure gives 2.
 fail() {
@@ -19,7 +19,7 @@ case "${1:-}" in
         [ $# -eq 3 ] || fail "$usage"
         fault=$2
         shift 2
-        case $fault in tie|swap) ;; *) fail "$usage" ;; esac
+        case $fault in tie|swap|end) ;; *) fail "$usage" ;; esac
         ;;
 esac
 [ $# -eq 1 ] || fail "$usage"
@@ -61,27 +61,39 @@ echo "scan: $(iverilog -V 2>&1 | awk 'NR == 1')"
 # Scan flops are counted from the netlist text, independently of the chains
 # found by simulation. Each chain is also traced through scan data pins,
 # buffers and inverters to name its last flop. With a fault, a scratch copy is
-# broken in chain 3: "tie" ties the scan input of its middle flop low, "swap"
-# swaps the scan inputs of two of its flops, which leaves a shorter chain and
-# a loop cut off from it.
+# broken and traced again: "tie" ties the scan input of the middle flop of
+# chain 3 low, "swap" swaps the scan inputs of two of its flops, which leaves a
+# shorter chain and a loop cut off from it, and "end" ties low the scan input
+# of the flop after the first synchronizer first stage found along the chains,
+# so that the traced chain ends on that first stage.
 python3 - "$netlist" "$dir" "$fault" > "$dir/netlist.txt" <<'EOF' || fail "cannot read $netlist"
 import re, sys
 
 netlist, folder, fault = sys.argv[1:4]
 text = open(netlist).read()
-body = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
 
 name = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 instance = re.compile(r"\s*(sky130_\w+)\s+(" + name + r")\s*\((.*)\)\s*$", re.S)
 pin = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+)(?:\s*\[\d+\])?|[^()]*?)\s*\)")
+passing = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)_\w+$")
+first_stage = re.compile(r"(^|\.)meta(\[[0-9]+\])?$")
 
-cells = {}
-for statement in body.split(";"):
-    match = instance.match(statement)
-    if match:
-        master, inst, pins = match.groups()
-        cells[inst] = (master, {p: n.strip() for p, n in pin.findall(pins)})
+def parse(text):
+    body = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
+    cells = {}
+    for statement in body.split(";"):
+        match = instance.match(statement)
+        if match:
+            master, inst, pins = match.groups()
+            cells[inst] = (master, {p: n.strip() for p, n in pin.findall(pins)})
+    loads = {}
+    for inst, (master, pins) in cells.items():
+        for p, n in pins.items():
+            if p not in ("Q", "Q_N", "X", "Y", "HI", "LO", "GCLK", "dout0", "dout1"):
+                loads.setdefault(n, []).append((inst, p))
+    return cells, loads
 
+cells, loads = parse(text)
 scan = [inst for inst, (master, pins) in cells.items() if "SCD" in pins]
 unscanned = [inst for inst, (master, pins) in cells.items()
              if re.match(r"sky130_fd_sc_hd__(df|dl[xr]|dlrt|dlxb|edf)", master)]
@@ -94,14 +106,7 @@ for inst in unscanned[:5]:
 # Chain trace
 # ------------------------------------------------------------------------------
 
-loads = {}
-for inst, (master, pins) in cells.items():
-    for p, n in pins.items():
-        if p not in ("Q", "Q_N", "X", "Y", "HI", "LO", "GCLK", "dout0", "dout1"):
-            loads.setdefault(n, []).append((inst, p))
-passing = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)_\w+$")
-
-def next_flops(net):
+def next_flops(cells, loads, net):
     found, pending, seen = [], [net], set()
     while pending:
         current = pending.pop()
@@ -116,10 +121,10 @@ def next_flops(net):
                 pending.extend(pins[out] for out in ("X", "Y") if out in pins)
     return found
 
-def trace(chain_index):
+def trace(cells, loads, chain_index):
     chain, net = [], f"scan_in[{chain_index}]"
     while True:
-        found = next_flops(net)
+        found = next_flops(cells, loads, net)
         if not found:
             return chain, ""
         if len(found) > 1 or found[0] in chain:
@@ -127,24 +132,25 @@ def trace(chain_index):
         chain.append(found[0])
         net = cells[found[0]][1].get("Q", "")
 
-chains = {}
-for chain_index in range(8):
-    chain, error = trace(chain_index)
-    chains[chain_index] = chain
-    if error or not chain:
-        print(f"trace {chain_index} error {error or 'reaches no scan flop'}")
-    else:
-        print(f"trace {chain_index} ends {len(chain)} {chain[-1].lstrip(chr(92))}")
+def trace_all(cells, loads):
+    chains, lines = {}, []
+    for chain_index in range(8):
+        chain, error = trace(cells, loads, chain_index)
+        chains[chain_index] = chain
+        if error or not chain:
+            lines.append(f"trace {chain_index} error {error or 'reaches no scan flop'}")
+        else:
+            lines.append(f"trace {chain_index} ends {len(chain)} {chain[-1].lstrip(chr(92))}")
+    return chains, lines
+
+chains, lines = trace_all(cells, loads)
 if not fault:
+    print("\n".join(lines))
     sys.exit(0)
 
 # ------------------------------------------------------------------------------
 # Fault
 # ------------------------------------------------------------------------------
-
-chain = chains[3]
-if len(chain) < 8:
-    sys.exit(f"chain 3 traced to only {len(chain)} flops")
 
 def set_pin(inst, value):
     global text
@@ -158,8 +164,21 @@ def set_pin(inst, value):
 def net_text(net):
     return net + " " if net.startswith(chr(92)) else net
 
+chain = chains[3]
+if fault != "end" and len(chain) < 8:
+    sys.exit(f"chain 3 traced to only {len(chain)} flops")
 middle = len(chain) // 2
-if fault == "tie":
+if fault == "end":
+    spots = [(index, position) for index in range(8) for position, inst in enumerate(chains[index][:-1])
+             if first_stage.search(inst.lstrip(chr(92)))]
+    if not spots:
+        sys.exit("no synchronizer first stage inside a chain")
+    index, position = spots[0]
+    after = chains[index][position + 1]
+    set_pin(after, "1'b0")
+    print(f"fault chain {index} flop {position + 2} of {len(chains[index])} {after} SCD tied low,"
+          f" after the first stage {chains[index][position]}")
+elif fault == "tie":
     set_pin(chain[middle], "1'b0")
     print(f"fault chain 3 flop {middle + 1} of {len(chain)} {chain[middle]} SCD tied low")
 else:
@@ -170,6 +189,11 @@ else:
     set_pin(chain[second], net_text(first_net))
     print(f"fault chain 3 flops {first + 1} and {second + 1} of {len(chain)} swap SCD nets")
 open(f"{folder}/netlist.v", "w").write(text)
+
+# The chain ends are those of the broken copy, which is what is simulated
+cells, loads = parse(text)
+chains, lines = trace_all(cells, loads)
+print("\n".join(lines))
 EOF
 
 scan_flops=$(awk '$1 == "scan_flops" { print $2 }' "$dir/netlist.txt")
@@ -180,6 +204,8 @@ if [ -n "$fault" ]; then
     grep "^fault " "$dir/netlist.txt" | sed 's/^fault /scan: fault, /'
     netlist=$dir/netlist.v
 fi
+# The last flop of every chain, as traced
+grep "^trace [0-7] " "$dir/netlist.txt" | sed 's/^/scan: /'
 
 # ------------------------------------------------------------------------------
 # Build and run
@@ -236,7 +262,7 @@ ends=$(awk '
     $1 == "trace" && $3 == "error" {
         message = $0; sub(/^trace [0-7] error /, "", message)
         print "chain " $2 " not traced, " message }
-    $1 == "trace" && $3 == "ends" && $5 ~ /(^|\.)meta(\[[0-9]+\])?\$/ {
+    $1 == "trace" && $3 == "ends" && $5 ~ /(^|\.)meta(\[[0-9]+\])?$/ {
         print "chain " $2 " ends on the synchronizer first stage " $5 }' "$dir/netlist.txt")
 if [ -z "$ends" ] && [ "$(grep -c "^trace [0-7] ends" "$dir/netlist.txt")" -eq 8 ]; then
     echo "scan: chain ends traced, none on a synchronizer first stage"
