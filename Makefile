@@ -29,6 +29,7 @@ run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; exit 1; }
 .PHONY: all synth floorplan pdn place flow-ci check-floorplan check-floorplan-fails flow-ci-fails early clean-flow FORCE
 .PHONY: check-density check-density-fails
 .PHONY: cases cases-check model-check bench mutants coverage coverage-fails xcheck xcheck-fails trace-compare trace-compare-fails
+.PHONY: reset-ports reset-ports-fails
 .PHONY: scan-shift scan-shift-fails ci picture picture-routed
 .DELETE_ON_ERROR:
 
@@ -333,6 +334,24 @@ trace-compare:
 trace-compare-fails:
 	bash scripts/trace_compare.sh --fault tests/faults/trace_pk_ready_late.patch
 
+# Port registers at the edges at which each reset acts, on the RTL with
+# LIST_DEPTH 64 and 128
+reset-ports:
+	bash scripts/reset_ports.sh
+
+# The check must reject the two-stage scheme, in which the port registers and
+# the logic behind them take the reset at the same edge (exit status 1, not a
+# failure to run)
+reset-ports-fails:
+	@mkdir -p build
+	status=0; bash scripts/reset_ports.sh --fault tests/faults/reset_ports_late.patch \
+	    > build/reset_ports_fault.log 2>&1 || status=$$?; [ $$status -eq 1 ]
+	grep -q "^reset_ports: MISS pk_ready high in the cycle before a clk edge at which ingest takes the reset" build/reset_ports_fault.log
+	grep -q "^reset_ports: MISS pc_valid high" build/reset_ports_fault.log
+	grep -q "^reset_ports: MISS ring_out_valid high" build/reset_ports_fault.log
+	grep -q "^RESET PORTS FAIL" build/reset_ports_fault.log
+	@echo "reset_ports rejects the two-stage scheme"
+
 # ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
@@ -405,7 +424,7 @@ signoff: finish
 # ------------------------------------------------------------------------------
 
 CI_STEPS := model-check cases-check bench mutants coverage coverage-fails xcheck xcheck-fails \
-            trace-compare trace-compare-fails \
+            trace-compare trace-compare-fails reset-ports reset-ports-fails eco-reset-ports \
             flow-ci flow-ci-fails check-floorplan-fails check-density check-density-fails early \
             scan-shift scan-shift-fails \
             eco-model-check eco-bench eco-mutants eco-mutants-changed eco-coverage eco-early \

@@ -159,9 +159,9 @@ runs that cover them are those of the changed revision's testbench
        logic in reset.
      - High
      - Every control register of a domain takes the synchronized reset as a
-       synchronous reset, and clock gates open during reset (specification
-       10.1).
-     - ``+test=core_reset``, ``+test=reset_sweep``
+       synchronous reset, the port registers one edge before the rest, and
+       clock gates open during reset (specification 10.1).
+     - ``+test=core_reset``, ``+test=reset_sweep``, ``make reset-ports``
    * - DR-18
      - An overlap pixel left the block in two tiles with different results
        and no rule to combine them.

@@ -29,10 +29,14 @@ checks cover the rest, as listed in section 4. CI (``make ci``) runs
 ================
 
 The twelve runs are listed below. Every run also checks the pass-through of
-each ring byte, that ``pk_ready``, ``pc_valid`` and ``ring_out_valid`` are low
-while the matching synchronized reset is asserted (in test mode, from the
-first clock edge at which the reset pin is low), and the counters and
-``STATUS`` at its end. The turnaround and pending-write assertions of the
+each ring byte; that ``pk_ready``, ``pc_valid`` and ``ring_out_valid`` are low
+after every edge of their clock that follows, by two edges, one that sampled
+the matching reset low (assertion edge 3 of the block specification, section
+10.1, on; in test mode, from the first clock edge at which the reset pin is
+low); that ``pk_ready`` is high after release edge 3; and the counters and
+``STATUS`` at its end. The bench sees the pins only, so the edge at which the
+logic behind a port takes the reset is checked by ``make reset-ports``
+(section 4). The turnaround and pending-write assertions of the
 engine are active in every run.
 
 =========================  =====================================================================
@@ -114,6 +118,18 @@ Check                       What it shows                                      D
                             output is unknown after each reset
 ``make trace-compare``      Every port cycle for cycle over the sustained      ``pk_ready`` one cycle late
                             workload against the RTL before timing work
+``make reset-ports``        On the RTL of both revisions, with ``LIST_DEPTH``  The domain's logic reset at the
+(``eco-reset-ports``)       64 and 128: 40 core and 40 ring resets of minimum  port registers' edge, as a
+                            length at random phases of a full-rate record,     two-stage scheme does,
+                            word and ring-byte stream; ``pk_ready``,           ``tests/faults/
+                            ``pc_valid`` and ``ring_out_valid`` low in the     reset_ports_late.patch``
+                            cycle before every edge at which ingest, the       (``reset-ports-fails``)
+                            drain or the ring node takes the reset, read from
+                            the units' reset inputs
+``make scan-shift``         Every chain of a netlist shifts intact, the        A scan input tied low, two
+(``scan-shift-final``)      chains hold every flop, and no chain ends on a     scan inputs swapped, a chain
+                            synchronizer first stage; prints each chain's      cut after a first stage
+                            last flop                                          (``scan-shift-fails``)
 ``make check-floorplan``    Placed design and flow settings against the        Bad pin side and orientation
                             floorplan and scan targets
 ``make clock-report``       Skew and insertion of each clock in each mode at   The placed database, without a

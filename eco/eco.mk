@@ -13,7 +13,7 @@ ECO_SIGNOFF  = $(SIGNOFF) run signoff/bsu_eco.toml -j $(THREADS)
 ECO_MUTANT_SEED ?=
 ECO_MUTANT_OUT  := build/signoff/bsu_eco_mutants$(if $(ECO_MUTANT_SEED),_seed$(ECO_MUTANT_SEED))
 
-.PHONY: eco-sources eco-bench eco-mutants eco-mutants-changed eco-coverage eco-model-check
+.PHONY: eco-sources eco-bench eco-reset-ports eco-mutants eco-mutants-changed eco-coverage eco-model-check
 .PHONY: eco-sources-fails eco-cases-fails eco-model-check-fails
 
 # ------------------------------------------------------------------------------
@@ -51,6 +51,10 @@ eco-model-check: eco-sources
 
 eco-bench: eco-sources
 	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/bsu_eco_bench
+
+# Port registers at the edges at which each reset acts, on the changed RTL
+eco-reset-ports: eco-sources
+	bash scripts/reset_ports.sh eco/design.json
 
 eco-mutants: eco-sources
 	$(ECO_SIGNOFF) --only mutants $(if $(ECO_MUTANT_SEED),--seed $(ECO_MUTANT_SEED)) --out $(ECO_MUTANT_OUT)

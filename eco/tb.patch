@@ -11,7 +11,7 @@
    localparam logic [7:0]  NODE_ADDRESS     = 8'hB5;
    localparam logic [7:0]  OTHER_NODE       = 8'h5A;
  
-@@ -236,7 +239,7 @@
+@@ -243,7 +246,7 @@
  
    task automatic load_case(input string name);
      string folder;
@@ -20,7 +20,7 @@
      case_name = name;
  
      require_file({folder, "/meta.hex"});
-@@ -338,6 +341,7 @@
+@@ -345,6 +348,7 @@
      if (address == REG_CONTROL)                                       return 24'h000001;
      if (address == REG_SAT_THRESHOLD)                                 return 24'h00007F;
      if (address == REG_REMOVE_THRESHOLD)                              return 24'h001FFF;
@@ -28,7 +28,7 @@
      if (address >= REG_AMP_TABLE && address < REG_AMP_TABLE + 10'd32) return 24'h001FFF;
      if (address >= REG_ZONE_MAP  && address < REG_ZONE_MAP  + 10'd48) return 24'h000007;
      if (address >= REG_HALO_MODEL)                                    return 24'hFFFFFF;
-@@ -1024,10 +1028,19 @@
+@@ -1033,10 +1037,19 @@
      check_counters();
    endtask
  
@@ -48,7 +48,7 @@
    endtask
  
    task automatic test_small(input string name);
-@@ -1270,6 +1283,7 @@
+@@ -1279,6 +1292,7 @@
    task automatic test_registers();
      logic [7:0]  status;
      logic [23:0] data;
@@ -56,7 +56,7 @@
      logic [9:0]  spare_halo;
      logic [9:0]  unlisted [6];
  
-@@ -1296,8 +1310,11 @@
+@@ -1305,8 +1319,11 @@
      reg_expect(REG_REMOVE_THRESHOLD, 24'h001FFF, "REMOVE_THRESHOLD width");
      reg_write(REG_CONTROL, 24'hFFFFFE, 1'b0);
      reg_expect(REG_CONTROL, 24'h0, "CONTROL width");
@@ -70,7 +70,7 @@
      reg_write(REG_TILE_COUNT, 24'h000123, 1'b0);
      reg_expect(REG_TILE_COUNT, 24'h0, "write to a read-only register");
      reg_write(10'h00A, 24'hABCDEF, 1'b0);
-@@ -1349,6 +1366,14 @@
+@@ -1358,6 +1375,14 @@
      poll_expect(CLEAR_STICKY, 8'h09, 8'hFF, "poll that clears the sticky bits");
      poll_expect(8'h00, 8'h01, 8'hFF, "after clearing the sticky bits");
  
@@ -85,7 +85,7 @@
      $display("bench: register map, partial packet, pass-through and overrun checked");
    endtask
  
-@@ -1408,6 +1433,13 @@
+@@ -1417,6 +1442,13 @@
      reg_expect(address, shadow[address], {what, " after a refused write"});
    endtask
  
@@ -99,7 +99,7 @@
    task automatic test_config();
      int          trigger;
      int          halo_address;
-@@ -1418,9 +1450,10 @@
+@@ -1427,9 +1459,10 @@
      load_case("config");
      if (alt_write_count == 0 || case_tiles < 3)
        fail("config: the case needs alternative writes and at least three tiles");
@@ -111,7 +111,7 @@
      pk_valid_percent = 90;
      pc_ready_mode    = READY_BURSTS;
      pc_ready_percent = 90;
-@@ -1481,6 +1514,14 @@
+@@ -1490,6 +1523,14 @@
        fail("config: the block did not stop");
      reg_write(REG_AMP_TABLE + 10'd5, 24'h000BCD, 1'b0);
      reg_expect(REG_AMP_TABLE + 10'd5, 24'h000BCD, "AMP_TABLE written while stopped");
@@ -126,7 +126,7 @@
      reg_write(REG_CONTROL, 24'h1, 1'b0);
      check_counters();
    endtask
-@@ -1521,6 +1562,10 @@
+@@ -1530,6 +1571,10 @@
      while (word_index < cut_word)
        @(negedge clk);
      wait_clk(random_below(8));
@@ -137,7 +137,7 @@
      #(random_below(1000) * clk_period_ns / 1000.0);
      $display("bench: core reset at word %0d, record %0d", word_index, pk_index);
      rst_n = 1'b0;
-@@ -1563,6 +1608,7 @@
+@@ -1572,6 +1617,7 @@
      reg_expect(REG_CONTROL,          24'h0,          "CONTROL after the core reset");
      reg_expect(REG_SAT_THRESHOLD,    SAT_DEFAULT,    "SAT_THRESHOLD after the core reset");
      reg_expect(REG_REMOVE_THRESHOLD, REMOVE_DEFAULT, "REMOVE_THRESHOLD after the core reset");
@@ -145,7 +145,7 @@
      reg_expect(REG_AMP_TABLE + 10'd20, 24'h0,        "AMP_TABLE after the core reset");
      reg_expect(REG_AMP_TABLE + 10'd31, 24'h0,        "AMP_TABLE after the core reset");
      reg_expect(REG_STATUS, STATUS_STOPPED | STATUS_OUT_OF_FRAME, "STATUS after the core reset");
-@@ -1919,6 +1965,9 @@
+@@ -1928,6 +1974,9 @@
        "sticky":       begin
          test_small("sticky");
          test_framing();

@@ -137,11 +137,14 @@ module bsu_tb;
   longint clk_cycle     = 0;
 
   // Each history holds the reset input as sampled at the latest posedges,
-  // bit 0 newest. With a two-stage synchronizer the registers updated at
-  // posedge j see the input of posedge j-2, so outputs must be at their reset
-  // values when bits 2 and 3 are both low. Bits 2 to 4 all high mean that no
-  // reset can act on the outputs, even with one more synchronizer stage.
-  // In test mode the synchronizers are bypassed, so bit 0 alone decides.
+  // bit 0 newest. The port registers updated at posedge j take the reset when
+  // the input was low at posedge j-2 (the third edge that sees it low, block
+  // specification section 10.1), so after that edge pk_ready, pc_valid and
+  // ring_out_valid must be low whenever bit 2 is low. They leave the reset at
+  // the third edge that sees the input high, so after it (bit 2 high, bit 3
+  // low) pk_ready is high. Bits 2 to 4 all high mean that no reset can act on
+  // the outputs. In test mode the synchronizers are bypassed, so bit 0 alone
+  // decides.
   logic [7:0] core_reset_history = 8'hFF;
   logic [7:0] ring_reset_history = 8'hFF;
 
@@ -175,7 +178,11 @@ module bsu_tb;
   function automatic logic core_held();
     if (test_mode)
       return !core_reset_history[0];
-    return !core_reset_history[2] && !core_reset_history[3];
+    return !core_reset_history[2];
+  endfunction
+
+  function automatic logic core_released();
+    return !test_mode && core_reset_history[2] && !core_reset_history[3];
   endfunction
 
   function automatic logic core_settled();
@@ -187,7 +194,7 @@ module bsu_tb;
   function automatic logic ring_held();
     if (test_mode)
       return !ring_reset_history[0];
-    return !ring_reset_history[2] && !ring_reset_history[3];
+    return !ring_reset_history[2];
   endfunction
 
   function automatic logic ring_settled();
@@ -626,6 +633,8 @@ module bsu_tb;
         alt_taken          = 1'b0;
         expect_frame_start = 1'b1;
       end
+    end else if (core_released() && !pk_ready) begin
+      fail("pk_ready is low after the third clk edge that sees rst_n high");
     end
     peak_step();
     point_step();
