@@ -53,7 +53,10 @@ are both high. ``pk_ready`` comes straight from a register and the extractor
 may use it in the cycle that it is driven. ``pk_data`` goes straight into a
 two-entry skid buffer, so ``pk_ready`` may stay high in a cycle in which the
 block cannot take a record, and the record is held in the skid buffer.
-``pk_ready`` is low while the core is in reset.
+``pk_ready`` is low while the core is in reset, and already in the cycle
+before the first edge at which ingest takes the reset, so no record is
+transferred into logic that is being reset. The edges are in the block
+specification, section 10.1.
 
 2.2 Record
 ----------
@@ -81,7 +84,8 @@ Bits     Field            Meaning
 =======  ===============  ================================================
 
 Records arrive in raster order within a tile (row, then column), 484 to a
-tile, and tiles arrive in order, 140 to a frame.
+tile, and tiles arrive in order, 140 to a frame. Pixels past the array must
+arrive with both returns empty.
 
 3 Point-cloud link
 ==================
@@ -92,7 +96,9 @@ tile, and tiles arrive in order, 140 to a frame.
 A word is transferred in each cycle in which ``pc_valid`` and ``pc_ready`` are
 both high. ``pc_valid`` and ``pc_data`` come straight from the output register
 and hold while ``pc_ready`` is low. The link carries one word a cycle while
-``pc_ready`` stays high. ``pc_valid`` is low while the core is in reset.
+``pc_ready`` stays high. ``pc_valid`` is low while the core is in reset, and
+already in the cycle before the first edge at which the drain takes the reset
+(block specification, section 10.1).
 
 3.2 Word
 --------
@@ -111,8 +117,8 @@ Bits     Field            Meaning
 31:0     return 0         Slot 0: range, amplitude, width, flags
 =======  ===============  ================================================
 
-An empty return from the extractor, and every return of an off-array pixel,
-is all zeros. A return that halo updates bring to amplitude 0 keeps its range,
+An empty return from the extractor is all zeros, and so is every return of
+an off-array pixel, which arrives empty (section 2.2). A return that halo updates bring to amplitude 0 keeps its range,
 width and flags (block specification, section 6.1). Tiles leave in the order
 in which they arrived, 484 words to a tile.
 
@@ -161,7 +167,8 @@ The ring carries one byte a ``ring_clk`` cycle on ``ring_in_data`` while
 ``ring_in_valid`` is high. The node copies ``ring_in_valid`` and
 ``ring_in_data`` to ``ring_out_valid`` and ``ring_out_data`` one cycle later,
 except for the poll reply bytes below. ``ring_out_valid`` is low while the ring
-side is in reset.
+side is in reset, and already in the cycle before the first edge at which the
+rest of the node takes the reset (block specification, section 10.1).
 
 4.2 Packets
 -----------
@@ -204,6 +211,16 @@ refused at once, without crossing.
 Software sends a command, then polls until done is set, before it sends the
 next command.
 
+At the rated clocks, done is set at the ninth ``ring_clk`` edge after the edge
+that takes the command's last byte, for register and halo-model reads and
+writes alike, when every synchronizer first stage of the handshake resolves
+at the first edge after its input changes. Each of the handshake's four
+crossings (request rise and fall into ``clk``, acknowledge rise and fall into
+``ring_clk``) may take one edge of its clock more, so the design guarantees
+done by the twelfth ``ring_clk`` edge after that edge. A command refused at
+once while the node sees the core in reset sets done at the edge that takes
+its last byte.
+
 4.4 Node status
 ---------------
 
@@ -226,6 +243,13 @@ A poll clears each sticky bit (3 and 4) that is set in its clear mask. A ring
 reset clears every bit except core_reset and core_in_reset, which follow the
 core.
 
+core_in_reset follows the core's synchronized reset (block specification,
+section 10.1) through a two-stage synchronizer on ``ring_clk``. At the rated
+clocks it rises at the latest at the fifth ``ring_clk`` edge after ``rst_n``
+falls and falls at the latest at the fourth ``ring_clk`` edge after ``rst_n``
+rises; when every first stage resolves at the first edge after its input
+changes, both happen by the third edge.
+
 5 Registers
 ===========
 
@@ -241,8 +265,10 @@ Address          Name                   Access  Bits                        Rese
 0x001            ``SAT_THRESHOLD``      RW      6:0 saturation threshold    8
 0x002            ``REMOVE_THRESHOLD``   RW      12:0 removal threshold      64
 0x003            ``WIDTH_WINDOW``       †       3:0 width window            0
-0x004            ``STATUS``             RO      see below                   0
-0x005            ``TILE_COUNT``         RO      23:0 tiles drained, wraps   0
+0x004            ``STATUS``             RO      see below                   0xA00
+0x005            ``TILE_COUNT``         RO      23:0 tiles drained,         0
+                                                counted when the buffer
+                                                returns to FREE, wraps
 0x006            ``DROP_COUNT``         RO      23:0 candidates dropped,    0
                                                 saturates
 0x007            ``REMOVE_COUNT``       RO      23:0 returns removed,       0
@@ -334,8 +360,10 @@ Poll while busy                                    Answered with the current sta
                                                    and ingest stop as buffers fill, and ``pk_ready`` falls.
                                                    No word is lost or repeated.
 Core reset during a tile                           Tiles in flight are lost. Output resumes at a frame start.
-Empty returns and off-array pixels                 Stored and output as all zeros, never candidates, never
+Empty returns, and off-array pixels sent empty     Stored and output as all zeros, never candidates, never
                                                    updated.
+Off-array returns that are not empty               Not excluded: stored and output as sent, and a saturated
+                                                   one becomes a candidate like any other return.
 Return brought to amplitude 0 and not removed      Output with its range, width and flags, never updated
 (removal threshold of 0)                           again. A saturated return keeps its live list entry and is
                                                    walked with its list amplitude.

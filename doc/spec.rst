@@ -159,10 +159,13 @@ and row of the origin from its tile count.
 
 After a core reset, and after a framing error, ingest is out of frame. It then
 accepts and discards records until a record with frame start set, which it
-takes as pixel 0 of tile 0. A record whose tile start or frame start bit
-disagrees with the count is a framing error. It is discarded, the framing
-error counter is incremented, the tile being filled is abandoned and its
-buffer and bank are freed, and ingest goes out of frame.
+takes as pixel 0 of tile 0. Out of frame only the frame start bit is
+examined. In frame, a record whose tile start or frame start bit disagrees
+with the count is a framing error. It is discarded, the framing error counter
+is incremented, the tile being filled is abandoned and its buffer and bank are
+freed, and ingest goes out of frame. Saturated returns of the last two
+records that are still waiting for insertion are discarded with the tile and
+are not counted in ``DROP_COUNT``.
 
 4.2 Tile start
 --------------
@@ -196,7 +199,8 @@ Ingest writes both slots of the pixel through port 0 in one cycle.
 ------------------
 
 Each saturated return is inserted into the tile's bank with its amplitude,
-pixel index and slot. Insertion takes one return a cycle, slot 0 first. A
+pixel index and slot, except those that an abandoned tile discards while they
+still wait (section 4.1). Insertion takes one return a cycle, slot 0 first. A
 pixel with two saturated returns takes two cycles, and ingest accepts no
 record in the second.
 
@@ -340,7 +344,8 @@ FREE     0     Empty, may start filling
 FILL     1     Ingest is writing it, its bank takes insertions
 WAIT     2     Filled, waiting for the engine
 HALO     3     The engine works on it through its bank
-DRAIN    4     The drain unit reads it out
+DRAIN    4     Released by the engine. The drain unit reads DRAIN buffers in
+               tile order, so two can be in DRAIN.
 =======  ====  ===============================================================
 
 A filled buffer waits for the engine to finish the tile before it, so the
@@ -386,11 +391,53 @@ buffers are FREE. Such a write at any other time is refused.
 
 Each domain has its own reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for
 ``ring_clk``, applied with both clocks running. Each reset passes through a
-two-stage synchronizer in its own domain, and every control register of that
-domain takes the synchronized reset as a synchronous reset. A reset therefore
-asserts and releases on a clock edge and never cuts a port transfer or a macro
-access inside a cycle. The clock gates of a domain are held open while its
-reset is asserted.
+two-stage synchronizer in its own domain and a third stage behind it. The
+port registers of the domain (``pk_ready`` and ``pc_valid`` for ``clk``,
+``ring_out_valid`` and ``ring_out_data`` for ``ring_clk``) take the output of
+the second stage as a synchronous reset. Every other control register of the
+domain takes the synchronized reset, which is asserted while the second and
+the third stage both hold the reset and is released with the second stage.
+So a port register takes a reset one edge before the logic behind it and is
+released at the same edge, and no port shows ready or valid in the cycle
+before an edge at which the logic behind it takes the reset. A reset asserts
+and releases on a clock edge and never cuts a port transfer or a macro access
+inside a cycle. The clock gates of a domain are held open while its reset is
+asserted.
+
+The edges, counted at the pins. Edge *n* of an assertion is the *n*-th edge of
+the domain's clock that samples its reset low; edge *n* of a release is the
+*n*-th edge that samples it high.
+
+==================  ==========================================================
+Edge                ``rst_n`` and ``clk``
+==================  ==========================================================
+Assertion, edge 3   ``pk_ready`` and ``pc_valid`` fall. A record or word
+                    transferred at this edge is the last; the record is
+                    discarded with the reset.
+Assertion, edge 4   The ingest, buffer, engine, drain and register logic take
+                    the reset, and go on taking it at every edge until the
+                    release.
+Release, edge 3     The first edge at which no register takes the reset.
+                    ``pk_ready`` rises at this edge, so the first record can be
+                    transferred at release edge 4.
+==================  ==========================================================
+
+==================  ==========================================================
+Edge                ``ring_rst_n`` and ``ring_clk``
+==================  ==========================================================
+Assertion, edge 3   ``ring_out_valid`` falls. The node takes no byte from this
+                    edge on: a byte at this edge or later is neither passed on
+                    nor decoded.
+Assertion, edge 4   The rest of the node and the ring side of the handshake
+                    take the reset, and go on taking it until the release.
+Release, edge 3     The first edge at which no register takes the reset. The
+                    node drops bytes up to release edge 2 and takes the byte
+                    at release edge 3, passing it on after that edge.
+==================  ==========================================================
+
+A pulse on ``rst_n`` or ``ring_rst_n`` shorter than the minimum below may reset
+the port registers of its domain and not the logic behind them, and must be
+followed by a reset of full length.
 
 Bundled handshake data, read data and the macros' address and data registers
 take no reset. They hold their value until they are acknowledged or replaced,

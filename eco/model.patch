@@ -72,7 +72,7 @@
      return TileResult(record, drain_tile(words, record), ranked,
                        bank.inserted, bank.drops, bank.replaced, engine)
  
-@@ -438,9 +455,10 @@
+@@ -449,9 +466,10 @@
  class Bsu:
      """Record-level model of the block between two core resets."""
  
@@ -84,7 +84,7 @@
          self.config         = config if config is not None else Config()
          self.tiles          = []
          self.pending        = []
-@@ -513,7 +531,7 @@
+@@ -534,7 +552,7 @@
  
      def _finish_tile(self):
          result = process_tile(self.returns, self.record, self.config,
@@ -93,7 +93,7 @@
          self.tiles.append(result)
          self.drop_count = min(self.drop_count + result.drops, COUNTER_MAX)
          self.remove_count = min(self.remove_count + result.engine.removals, COUNTER_MAX)
-@@ -524,8 +542,8 @@
+@@ -545,8 +563,8 @@
          self.tile = (self.tile + 1) % TILES_PER_FRAME
  
  
@@ -104,7 +104,7 @@
      block.write_all(writes)
      block.push_all(records)
      return block
-@@ -657,9 +675,10 @@
+@@ -678,9 +696,10 @@
      walked = sum(len(tile.engine.candidates) for tile in tiles)
      killed = sum(1 for tile in tiles for kill in tile.engine.kills if kill.was_live)
      cycles = max((tile.engine.cycles for tile in tiles), default=0)

@@ -431,6 +431,17 @@ def process_tile(returns, record, config, list_depth=DEFAULT_DEPTH, eco=False):
                       bank.inserted, bank.drops, bank.replaced, engine)
 
 
+def abandoned_drops(returns, record, config, list_depth=DEFAULT_DEPTH):
+    """Drops of the insertions of an abandoned tile's records."""
+    bank = CandidateBank(list_depth)
+    for pixel, pair in enumerate(returns):
+        for slot in (0, 1):
+            _, amplitude, _, clipped = unpack_return(pair[slot])
+            if amplitude != 0 and clipped > record.sat_threshold:
+                bank.insert(max(amplitude, config.amp_table[min(clipped, 31)]), pixel, slot)
+    return bank.drops
+
+
 # ==========================================================================
 # Record stream
 # ==========================================================================
@@ -496,6 +507,16 @@ class Bsu:
             elif (tile_start != int(self.pixel == 0)
                   or frame_start != int(self.pixel == 0 and self.tile == 0)):
                 self.framing_errors = min(self.framing_errors + 1, COUNTER_MAX)
+                # The saturated returns of the abandoned tile are inserted and
+                # counted into a full bank, except those of the last two
+                # records, which are discarded while they still wait for
+                # insertion (block specification, section 4.1). The model is
+                # untimed and takes a bad record that follows the last good
+                # one with no idle cycle, in which case both are still waiting.
+                if self.record is not None:
+                    drops = abandoned_drops(self.returns[:-2], self.record, self.config,
+                                            self.list_depth)
+                    self.drop_count = min(self.drop_count + drops, COUNTER_MAX)
                 self.in_frame = False
                 self.record = None
                 self.returns = []
