@@ -82,8 +82,11 @@ lappend chains [snake $domain(ring_clk) $band_height]
 
 # A chain must not end on the first stage of a synchronizer, whose output
 # would then reach scan_out unsynchronized. Such a register moves to the front.
+# The first stages are the registers named meta, with or without a bit index,
+# and with or without the cell suffix that synthesis appends to a register's
+# instance name (u_cdc.u_ack_sync.meta$_DFF_P_).
 proc first_stage {inst} {
-    return [regexp {(^|\.)meta(\\?\[[0-9]+\\?\])?$} [$inst getName]]
+    return [regexp {(^|\.)meta(\\?\[[0-9]+\\?\])?(\$_[A-Za-z0-9_]+)?$} [$inst getName]]
 }
 
 # ------------------------------------------------------------------------------

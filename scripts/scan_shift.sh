@@ -76,7 +76,7 @@ name = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 instance = re.compile(r"\s*(sky130_\w+)\s+(" + name + r")\s*\((.*)\)\s*$", re.S)
 pin = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+)(?:\s*\[\d+\])?|[^()]*?)\s*\)")
 passing = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)_\w+$")
-first_stage = re.compile(r"(^|\.)meta(\[[0-9]+\])?$")
+first_stage = re.compile(r"(^|\.)meta(\[[0-9]+\])?(\$_[A-Za-z0-9_]+)?$")
 
 def parse(text):
     body = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
@@ -257,12 +257,13 @@ problems=$(awk -v total="$scan_flops" -v unscanned="$unscanned" '
         if (unscanned != 0) print unscanned " flip-flops or latches are not scan flops"
     }' "$dir/run.log")
 
-# No chain may end on the first stage of a synchronizer
+# No chain may end on the first stage of a synchronizer: a register named
+# meta, with or without a bit index and the cell suffix of synthesis
 ends=$(awk '
     $1 == "trace" && $3 == "error" {
         message = $0; sub(/^trace [0-7] error /, "", message)
         print "chain " $2 " not traced, " message }
-    $1 == "trace" && $3 == "ends" && $5 ~ /(^|\.)meta(\[[0-9]+\])?$/ {
+    $1 == "trace" && $3 == "ends" && $5 ~ /(^|\.)meta(\[[0-9]+\])?(\$_[A-Za-z0-9_]+)?$/ {
         print "chain " $2 " ends on the synchronizer first stage " $5 }' "$dir/netlist.txt")
 if [ -z "$ends" ] && [ "$(grep -c "^trace [0-7] ends" "$dir/netlist.txt")" -eq 8 ]; then
     echo "scan: chain ends traced, none on a synchronizer first stage"
