@@ -130,7 +130,12 @@ foreach net $held {
 # macro row, with 0.25 pF of wire and 0.57 ns at ss on the far inputs, where
 # the tree step's placement estimates had read under 0.22 ns. The loads more
 # than 300 um from the buffer move to a copy of it at their centre, fed from
-# the same net, so that no load gains a stage.
+# the same net, so that no load gains a stage. The copy and its wire load that
+# net too, so its driver must be a strong clock buffer: in run F18 the copy of
+# clkbuf_5_14__f_clk_split0_split1_split2 hung on the net of a balancing
+# delay cell (clkdlybuf4s15_2), whose slew rose to 0.80 ns at ff and whose
+# delay to 0.68 ns, and the read-data registers of u_tile1_slot0 below it
+# missed hold by 0.34 ns at ff.
 set far_near [expr {300 * [$block getDbUnitsPerMicron]}]
 set clock_copies 0
 foreach name [dict keys $clock_nets] {
@@ -139,6 +144,13 @@ foreach name [dict keys $clock_nets] {
     if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "X"
         || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
         puts "eco_slew: clock net $name has no clock buffer as driver, left as it is"
+        continue
+    }
+    set feed_driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    if {$feed_driver eq "NULL"
+        || ![regexp {^sky130_fd_sc_hd__clkbuf_(8|16)$} [[[$feed_driver getInst] getMaster] getName]]} {
+        set feed_name [expr {$feed_driver eq "NULL" ? "a port" : [[[$feed_driver getInst] getMaster] getName]}]
+        puts "eco_slew: clock net $name is fed through $feed_name, too weak for a copy; left as it is"
         continue
     }
     set driver [$driver getInst]

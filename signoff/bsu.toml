@@ -87,8 +87,8 @@ reason = "Request and acknowledge of the four-phase command handshake."
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.u_sync.q", "u_ring_reset.u_sync.q"]
-reason = "Each side of the handshake sees the other side's reset through a two-stage synchronizer and returns to idle."
+from   = ["u_core_reset.u_sync.q", "u_core_reset.rst_n_late", "u_ring_reset.u_sync.q", "u_ring_reset.rst_n_late"]
+reason = "Each side of the handshake sees the other side's reset through a two-stage synchronizer and returns to idle. That reset is asserted while the second and third stages of its own synchronizer both hold it, so it changes once for each edge of a reset of the minimum length."
 
 [[crossing]]
 scheme = "qualified"
