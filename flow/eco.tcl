@@ -39,7 +39,12 @@ report_extracted "routed"
 # (pk_data[66]); a hold margin of 0.12 ns (run F5) left that path as it was
 # and raised the router's markers from 328 to 445, so the margin stays, and
 # the input paths take the 0.1 ns of tighten_input_hold (flow/session.tcl).
-set setup_margin 0.05
+# Setup is sized to a margin of 0.45 ns, near the base revision's figure at
+# sign-off on earlier layouts (+0.409 ns): on the routed block of run F18,
+# which read +0.003 ns with the list-bank-to-engine select paths worst, a
+# margin of 0.05 ns ended the stage at +0.074 ns (63 cells changed), and
+# 0.45 ns at +0.300 ns (trial X1, 91 cells, the same antenna rounds).
+set setup_margin 0.45
 set hold_margin  0.05
 
 # ------------------------------------------------------------------------------
