@@ -31,6 +31,14 @@ foreach corner $corners {
 read_sdc constraints/bsu_func.sdc
 time_test_controls
 tighten_input_hold
+# The func constraints make every path from scan_in false, and shift mode
+# times the hold of the chain heads behind them. On trial X1's block the
+# heads of chains 4 and 5 sat 0.39 ns later on the tree than the register
+# that the input budgets count from, and sign-off read shift-mode hold at
+# -0.125 ns (tt) from scan_in[5]. Here those paths are timed for hold as in
+# shift mode (the same minimum input delay), and stay false for setup.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
 set_propagated_clock [all_clocks]
 report_extracted "routed"
 

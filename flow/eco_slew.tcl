@@ -115,7 +115,11 @@ foreach inst [$block getInsts] {
 }
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+# Delay cells are buffers to the repair too. In trial X1 the second pass
+# hung a dlymetal6s2s_1 on the output of a nor4_4 103 um away, and the net
+# still read 0.65 ns at ss at sign-off; so they are kept out as well.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+              sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*}
 global_route -start_incremental
 if {[dict size $repair_nets] && [catch {repair_design -max_wire_length 300 -slew_margin 30 -cap_margin 10 -verbose} message]} {
     puts "eco_slew: electrical repair stopped: $message"
