@@ -134,6 +134,10 @@ F15    c0fdb95    release          +0.409    0.000     +0.311 s  n/a       0    
 F15e   b6c41f7    sign-off         +0.201    0.000     +0.038    n/a       0      557,257     bsu_eco, 147 slew pins
 F15b   b7b0ab6    sign-off         +0.204    0.000     +0.040    n/a       n/a    n/a         149 slew pins, not kept
 F15e   458d3ed    release          +0.201    0.000     +0.038    n/a       0      557,257     --release FAIL: electrical
+F18    cb59d9c    sign-off         +0.074    0.000     -1.008    n/a       0      n/a         clock copy on a delay cell
+X1     abf3182    sign-off         +0.300    0.000     -0.125 s  n/a       0      n/a         trial; scan_in hold, 3 slew
+F19    abf3182    sign-off         +0.325    0.000     +0.056    n/a       0      n/a         FAIL: 3 slew pins, die area
+F19e   abf3182    sign-off         -1.386    n/a       n/a       n/a       0      n/a         bsu_eco FAIL: slack, clocks
 F16    1684206    base ECO stage   n/a       n/a       n/a       n/a       n/a    n/a         stopped for new bench phases
 F17    873523c    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     SIGNOFF PASS, release run
 F17    873523c    release          +0.409    0.000     +0.311 s  n/a       0      551,030     --release PASS, 30 passed
@@ -172,3 +176,5 @@ The records below give cause, fix and figures of each run.
 * E15 The width rule in stage U and the ECO stage's places (E15 to E21),
   and run F15
 * F17 Clean run of release 1.0 (F16, F17)
+* F19 New layout of both revisions with the port registers' reset (F18,
+  X1, F19)

@@ -75,7 +75,7 @@ text = open(netlist).read()
 name = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 instance = re.compile(r"\s*(sky130_\w+)\s+(" + name + r")\s*\((.*)\)\s*$", re.S)
 pin = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+)(?:\s*\[\d+\])?|[^()]*?)\s*\)")
-passing = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)_\w+$")
+passing = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|inv|clkinv)_\w+$")
 first_stage = re.compile(r"(^|\.)meta(\[[0-9]+\])?(\$_[A-Za-z0-9_]+)?$")
 
 def parse(text):

@@ -17,6 +17,32 @@ the block, and the signal wiring of the central channel, where the engine
 and the list banks stand, between the two macro rows. The placed block of
 run R7, with the registers coloured by unit, is in `runs/place.png`.
 
+## State of the current RTL (run F19)
+
+The RTL now resets the port registers one edge before the logic behind
+them (block specification, section 10.1), so both revisions were laid out
+again. Run F19 (`make signoff` from a clean clone of abf3182, with 6d0f4c8
+pulled in during detailed routing, before the ECO stage; run record F19)
+signs off **neither revision**:
+
+- `bsu`: SIGNOFF FAIL, 27 passed; failed: electrical (3 slew pins at ss,
+  0.666 ns, on one net) and goals (die area 5.0743e6 um2 against 5.06e6;
+  the reset scheme's cells widened the outline). Slack passes everywhere:
+  setup +0.325 ns at ss (release 1.0: +0.409 ns), hold +0.056 ns at ff.
+- `bsu_eco`: SIGNOFF FAIL, 26 passed; failed: slack (setup -1.386 ns at
+  ss), clocks (10 clock pins at 169.7 ps at tt), goals (die area); open:
+  electrical (119 slew pins at ss, 1 capacitance pin).
+
+The table of targets below is release 1.0's, from the layout of the RTL
+before this change (runs F12 to F17); it is not true of the current RTL,
+whose figures are those of run record F19, some of them worse. The
+reset-edge check (`make reset-ports`) and the scan first-stage rule
+(`make scan-shift-fails`, fault `end`) pass on the current sources. The
+scan tracer fix after F19 (delay cells on the scan inputs) was run by hand
+on F19's final netlists (SCAN SHIFT PASS for both); no `make signoff` has
+run it. A clean-clone CI dry run of 6d0f4c8 with an empty HOME printed
+`ci: 30 passed, 0 failed` (18 min 58 s, beside run F19).
+
 ## Release 1.0
 
 Release 1.0 is run F17: `make signoff` from a clean clone of 873523c at
@@ -187,8 +213,9 @@ and the steps on the sources in a second one beside it, within 15 cores. Each
 step writes its log to `build/ci/`, and the end of a failed step's log is
 printed. It also runs the changed revision's model checks, bench, mutants
 and coverage, its early sign-off run on its synthesized netlist, and its
-checks that must fail. From a clean clone of 2061365 it took 11 min 18 s
-with an empty HOME (27 steps passed, 0 failed). The block is flat, so sign-off timing is already flat timing.
+checks that must fail, and the reset-edge checks of both revisions. From a
+clean clone of 6d0f4c8 it took 18 min 58 s with an empty HOME, beside run
+F19 (30 steps passed, 0 failed). The block is flat, so sign-off timing is already flat timing.
 
 `make signoff` rebuilds the block to GDS and runs, one after the other,
 `signoff run signoff/bsu.toml --record`, the scan shift of the final
@@ -212,6 +239,7 @@ sign-off.
 | `make mutants` | `signoff run --only mutants` |
 | `make xcheck` | Four-state reset check in Icarus |
 | `make trace-compare` | Port traces against the RTL before timing work |
+| `make reset-ports` | Port registers against the edges at which each reset acts, on the RTL with `LIST_DEPTH` 64 and 128 (`make eco-reset-ports` for the changed revision, `make reset-ports-fails` for its failing copy) |
 | `make synth floorplan pdn place` | Flow stages, each with its database in `build/bsu/` |
 | `make cts groute droute finish` | Clock tree, routing, final views and GDS |
 | `make flow-ci` | Flow through placement, constraint and floorplan checks |
@@ -224,7 +252,7 @@ sign-off.
 | `make clock-report` | Clock skew and insertion per clock, mode and corner, and the outline's utilization |
 | `make scan-shift-final` | Shift simulation of every chain of the final netlist |
 | `make check-density-routed` | Change-provision density on the repaired database |
-| `make scan-shift` | Shift simulation of every scan chain |
+| `make scan-shift` | Shift simulation of every scan chain, with the last flop of each chain and the rule that none ends on a synchronizer first stage |
 | `make early` | `signoff run --early` on the placed database |
 | `make coverage` | `signoff run --only coverage` |
 | `make flow-timing` | The flow's extracted slack per mode and corner |
