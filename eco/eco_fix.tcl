@@ -190,6 +190,10 @@ proc violating_nets {share label} {
     return $nets
 }
 
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -321,8 +325,38 @@ foreach entry $base_order {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_fix_buffer -net_name eco_fix_net
     # The resizer makes the names unique, so the buffer is found at a load
-    set buffer [[net_driver [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]] getInst]
+    set load_net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+    set buffer [[net_driver $load_net] getInst]
     dict set new_cells [$buffer getName] 1
+    # Antenna diodes that the ECO stage's rounds put by the moved loads go
+    # with them to the buffer's net. Left on the base net, they keep its
+    # route out to the loads' place: in run F19 the net of
+    # g_bank[1].u_cand_list.live[5] (a sdfxtp_1) kept two diodes 580 um away
+    # by its new scan load after that load moved to a buffer, and read
+    # 148 fF and 2.16 ns of slew at ss, with the worst setup path (-1.386 ns)
+    # through it. A diode moves when it stands nearer a moved load than the
+    # driving pin; its place and cell stay as they are.
+    set moved_diodes 0
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![string match sky130_fd_sc_hd__diode_* [[$cell getMaster] getName]]} continue
+        lassign [box_centre [$iterm getBBox]] dx dy
+        set to_driver [expr {abs($dx - $x) + abs($dy - $y)}]
+        set to_load $to_driver
+        foreach load [$load_net getITerms] {
+            if {![$load isInputSignal] || [$load getInst] eq $buffer} continue
+            lassign [box_centre [$load getBBox]] lx ly
+            set to_load [expr {min($to_load, abs($dx - $lx) + abs($dy - $ly))}]
+        }
+        if {$to_load < $to_driver} {
+            $iterm disconnect
+            $iterm connect $load_net
+            incr moved_diodes
+        }
+    }
+    if {$moved_diodes} {
+        puts "eco_fix: net $name, $moved_diodes antenna diodes moved with its new loads to [$buffer getName]"
+    }
 }
 foreach entry $new_order {
     lassign $entry name count

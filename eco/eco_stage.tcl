@@ -503,6 +503,38 @@ foreach inst $added {
 
 puts "eco_stage: $out_moved new cells estimated inside a macro put at its nearest edge"
 
+# A clock leaf that the patch loads past eight clock pins gets a clkbuf_8 in
+# place of a weaker driver, and moves with the new cells. The patch prices a
+# leaf's loads over eight (eco/eco_patch.py) but may still choose it: in run
+# F19 the eight new width-window flops joined clk_leaf_net_145, a clkbuf_4
+# with two loads, and its ten clock pins read 169.7 ps at tt against the
+# limit of 150 ps.
+set leaf_nets [dict create]
+foreach inst $added {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        dict set leaf_nets [[$clock_pin getNet] getName] 1
+    }
+}
+set leaves_sized 0
+foreach name [lsort [dict keys $leaf_nets]] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![regexp {^sky130_fd_sc_hd__clkbuf_(1|2|4)$} [[$leaf getMaster] getName]]} continue
+    set pins 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr pins }
+    }
+    if {$pins <= 8} continue
+    puts "eco_stage: clock leaf [$leaf getName] ([[$leaf getMaster] getName], $pins clock pins) sized to clkbuf_8"
+    $leaf swapMaster [find_master sky130_fd_sc_hd__clkbuf_8]
+    dict set new_ids [$leaf getId] 1
+    incr leaves_sized
+}
+puts "eco_stage: $leaves_sized clock leaves sized up"
+
 # Only the new cells and the tie cells may move. Tie cells stay free, as in
 # the flow's own ECO stage, so that the legalizer can keep their padding.
 # New gates keep four sites free on each side, which spreads a large cone:

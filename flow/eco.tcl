@@ -104,6 +104,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 
 # them, keep that status when the repair resizes them, and the legalizer
 # never moves a FIRM cell (DPL-0033 on 3 cells in run F8). Changed cells are
 # therefore made PLACED, and every locked cell gets its own status back.
+puts "eco: [join_ring_region $before] new cells join the ring group"
 set locked {}
 foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
@@ -296,6 +297,7 @@ if {$antennas > 0 && $markers < $converged && !$round_stopped} {
                 -buffer_name antenna_buffer_$antenna_buffers -net_name antenna_net_$antenna_buffers
             incr antenna_buffers
         }
+        puts "eco: [join_ring_region $before] new cells join the ring group"
         set buffer_locked {}
         foreach inst [$block getInsts] {
             if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_buffer_* [$inst getName]]} {

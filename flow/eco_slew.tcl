@@ -23,6 +23,7 @@ source flow/session.tcl
 set ::clock_tree_built 1
 open_stage $build/eco.odb
 set_propagated_clock [all_clocks]
+set db    [ord::get_db]
 set block [ord::get_db_block]
 
 foreach corner $corners {
@@ -71,8 +72,9 @@ proc violating_pins {report} {
     return $pins
 }
 
-set repair_nets [dict create]
-set clock_nets  [dict create]
+set repair_nets  [dict create]
+set clock_nets   [dict create]
+set driver_pins  [dict create]
 foreach name [violating_pins $report] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
@@ -88,6 +90,9 @@ foreach name [violating_pins $report] {
         dict set clock_nets [$db_net getName] 1
     } else {
         dict set repair_nets [$db_net getName] 1
+        if {[get_property $pin direction] eq "output"} {
+            dict set driver_pins [$db_net getName] 1
+        }
     }
 }
 puts "eco_slew: [dict size $repair_nets] signal nets and [dict size $clock_nets] clock nets over\
@@ -121,11 +126,45 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
               sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*}
 global_route -start_incremental
+
 if {[dict size $repair_nets] && [catch {repair_design -max_wire_length 300 -slew_margin 30 -cap_margin 10 -verbose} message]} {
     puts "eco_slew: electrical repair stopped: $message"
 }
 foreach net $held {
     $net setDoNotTouch 0
+}
+
+# A logic cell whose own output is over the search limit gets a buffer at
+# its pin, which takes all of the net's loads. The repair sizes and buffers
+# a net on its extracted parasitics, but a net it creates has none in this
+# session, so it judges a new net from the driver to its first repeater as
+# free: in run F19 the second pass put a buf_8 103 um from a nor4_4 (net of
+# _62327_), and that 103 um read 0.666 ns at ss at sign-off. The buffer goes
+# in after the repair, which would otherwise take it as its own. Behind it,
+# the weak output drives one input a few microns away.
+set driver_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach name [dict keys $driver_pins] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} $master] || [[$inst getMaster] isBlock]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {![llength $loads]} continue
+    set box [$driver getBBox]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $name] -load_pins $loads \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name slew_driver -net_name slew_driver_net
+    incr driver_buffers
+    puts "eco_slew: net $name, buffer at the pin of [$inst getName] ($master)"
 }
 
 # A clock net over the limit is one whose buffer drives loads near it and a
@@ -196,7 +235,9 @@ foreach name [dict keys $clock_nets] {
         [$driver getName]"
 }
 
-# Changed cells are legalized around the others, which keep their status
+# Changed cells are legalized around the others, which keep their status;
+# new cells in the ring region join its group first
+puts "eco_slew: [join_ring_region $before] new cells join the ring group"
 set locked {}
 foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]

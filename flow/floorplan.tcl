@@ -33,8 +33,13 @@ proc snap_up {value step} {
 # Outline
 # ------------------------------------------------------------------------------
 
-set utilization   0.46
-set aspect        1.5
+# The outline is the one fixed at RTL freeze (block specification, section
+# 12.1): 2754.32 x 1836.21 um, 3:2, sized then for 46% starting utilization
+# of the frozen netlist. Cells added since fill the same outline; the
+# starting utilization is reported here and judged by the floorplan check
+# (46% +- 0.5).
+set die_width     2754.32
+set die_height    1836.21
 set core_margin   10.0
 
 set cell_area  0.0
@@ -48,14 +53,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# Die height H from (aspect H - 2 margin) (H - 2 margin) = core area
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {2.0 * $core_margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
-set die_height  [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set die_height  [expr {round($die_height * 100) / 100.0}]
-set die_width   [expr {round($die_height * $aspect * 100) / 100.0}]
 
 set site_width  0.46
 set row_height  2.72

@@ -25,6 +25,33 @@ proc tighten_input_hold {} {
     set_input_delay {*}$core -min -0.1 [get_ports {pk_valid pk_data[*] pc_ready}]
 }
 
+# Cells that a repair adds join no group, and the legalizer pushes those that
+# stand in the exclusive ring region out of it, away from the wires they cut;
+# the placement stage lets its repair buffers join the ring group for that
+# reason. In run F19 the slew repair's buffer for the nor4_4 _62327_, which
+# stands in the region, went 103 um away to the region's edge, and that wire
+# read 0.666 ns at ss. Each cell that is not in the dictionary before and
+# stands in the region joins the ring group where it stands.
+proc join_ring_region {before} {
+    set block [ord::get_db_block]
+    set group [$block findGroup ring_group]
+    if {$group eq "NULL"} {
+        return 0
+    }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] || [$inst getGroup] ne "NULL"
+            || [$inst getPlacementStatus] ni {PLACED FIRM}} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $group addInst $inst
+            incr joined
+        }
+    }
+    return $joined
+}
+
 proc open_stage {database} {
     global threads signal_layers clock_layers dont_use
     set_thread_count $threads
