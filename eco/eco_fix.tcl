@@ -425,6 +425,7 @@ report_extracted "hold repaired"
 # ------------------------------------------------------------------------------
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
+puts "eco_fix: [join_ring_region $before] new cells join the ring group"
 set locked {}
 foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]

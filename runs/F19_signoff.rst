@@ -166,8 +166,13 @@ electrical, goals**:
    fail slew/shift/ss_100C_1v60: 3 pins over (the same net)
    fail die_area_um2/max: 5.0743e+06 (at most 5.06e+06)
 
-Slack passed in both modes at every corner: setup +0.325 ns at ss
-(+0.409 ns on release 1.0's layout), hold +0.056 ns at ff (+0.049 ns).
+Slack passed in both modes at every corner: setup +0.299 ns at ss
+(+0.409 ns on release 1.0's layout), on the clock-gating check from
+``pk_valid`` to ``u_ingest.u_gate.u_cell_clone67``, with the register paths
+from +0.325 ns (``u_buffer_ctrl.engine_buffer[0]`` to
+``u_halo_engine.u_match[1]``); hold +0.056 ns at ff (+0.049 ns). An
+earlier text of this record gave +0.325 ns as sign-off's setup figure;
+sign-off's ``setup_slack_ns`` is 0.299112.
 Clocks, crossings, routing, antenna, DRC, LVS, equiv, rtl, gatesim (24 of
 24), bench (16 of 16), coverage and mutants passed. Own steps: XCHECK PASS,
 clock report PASS, flow timing PASS, floorplan all targets met, density
@@ -212,7 +217,7 @@ netlists gave SCAN SHIFT PASS with the chain ends of section 3.
   5.06e6 um2). ``bsu_eco``: setup -1.386 ns at ss on the list-bank-to-engine
   select path, 10 clock pins at 169.7 ps at tt, the die area goal, and the
   electrical rows. The table of targets has figures that got worse than on
-  release 1.0's layout: base setup +0.325 against +0.409 ns, and every
+  release 1.0's layout: base setup +0.299 against +0.409 ns, and every
   ``bsu_eco`` timing and clock figure.
 * The tracer fix of ``scripts/scan_shift.sh`` came after F19 and was run by
   hand on F19's final netlists; no ``make signoff`` has run it.

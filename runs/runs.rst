@@ -136,7 +136,7 @@ F15b   b7b0ab6    sign-off         +0.204    0.000     +0.040    n/a       n/a  
 F15e   458d3ed    release          +0.201    0.000     +0.038    n/a       0      557,257     --release FAIL: electrical
 F18    cb59d9c    sign-off         +0.074    0.000     -1.008    n/a       0      n/a         clock copy on a delay cell
 X1     abf3182    sign-off         +0.300    0.000     -0.125 s  n/a       0      n/a         trial; scan_in hold, 3 slew
-F19    abf3182    sign-off         +0.325    0.000     +0.056    n/a       0      n/a         FAIL: 3 slew pins, die area
+F19    abf3182    sign-off         +0.299    0.000     +0.056    n/a       0      n/a         FAIL: 3 slew pins, die area
 F19e   abf3182    sign-off         -1.386    n/a       n/a       n/a       0      n/a         bsu_eco FAIL: slack, clocks
 F16    1684206    base ECO stage   n/a       n/a       n/a       n/a       n/a    n/a         stopped for new bench phases
 F17    873523c    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     SIGNOFF PASS, release run

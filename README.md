@@ -28,7 +28,7 @@ signs off **neither revision**:
 - `bsu`: SIGNOFF FAIL, 27 passed; failed: electrical (3 slew pins at ss,
   0.666 ns, on one net) and goals (die area 5.0743e6 um2 against 5.06e6;
   the reset scheme's cells widened the outline). Slack passes everywhere:
-  setup +0.325 ns at ss (release 1.0: +0.409 ns), hold +0.056 ns at ff.
+  setup +0.299 ns at ss (release 1.0: +0.409 ns), hold +0.056 ns at ff.
 - `bsu_eco`: SIGNOFF FAIL, 26 passed; failed: slack (setup -1.386 ns at
   ss), clocks (10 clock pins at 169.7 ps at tt), goals (die area); open:
   electrical (119 slew pins at ss, 1 capacitance pin).
