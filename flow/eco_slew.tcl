@@ -316,6 +316,73 @@ if {$antennas > $antennas_before && $markers == 0} {
     puts "eco_slew: antenna round, $markers routing violations, $antennas antenna violations"
 }
 
+# A gate pin whose net still breaks the rule gets a buffer beside it, as in
+# the ECO stage: in run F20 the diode round left 2 nets, both SRAM address
+# pins (u_tile1_slot0 addr0[7] and addr0[2]) whose nets the repair had
+# rerouted, since no diode makes up for their gate area, and the whole repair
+# of 27 nets was thrown away.
+proc antenna_pins {report} {
+    set pins [dict create]
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} { set current_net $net }
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} { set current_pin $pin }
+        if {[string match "*(VIOLATED)*" $line]} { dict set pins $current_pin $current_net }
+    }
+    close $handle
+    return $pins
+}
+
+if {$antennas > $antennas_before && $markers == 0} {
+    if {[catch {
+        set antenna_buffers 0
+        set before_buffers [dict create]
+        foreach inst [$block getInsts] {
+            dict set before_buffers [$inst getName] 1
+        }
+        global_route -start_incremental
+        dict for {name net_name} [antenna_pins $build/eco_slew_antennas.rpt] {
+            set load ""
+            foreach pin [get_pins -of_objects [get_nets $net_name]] {
+                if {[string map {\\ {}} [get_full_name $pin]] eq [string map {\\ {}} $name]} { set load $pin }
+            }
+            if {$load eq ""} {
+                puts "eco_slew: antenna pin $name not found on $net_name"
+                continue
+            }
+            set box [[sta::sta_to_db_pin $load] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+            insert_buffer -load_pins $load -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+                -buffer_name slew_antenna_buffer_$antenna_buffers -net_name slew_antenna_net_$antenna_buffers
+            incr antenna_buffers
+        }
+        puts "eco_slew: [join_ring_region $before_buffers] new cells join the ring group"
+        set buffer_locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_antenna_buffer_* [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend buffer_locked $inst
+            }
+        }
+        detailed_placement -max_displacement {500 100}
+        foreach inst $buffer_locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+        global_route -end_incremental -allow_congestion
+        connect_supplies
+        detailed_route {*}$route_options
+        connect_supplies
+        set markers  [count_markers $build/eco_slew_drc.rpt]
+        set antennas [check_antennas -report_file $build/eco_slew_antennas.rpt]
+        puts "eco_slew: $antenna_buffers antenna buffers, $markers routing violations, $antennas antenna violations"
+    } message]} {
+        puts "eco_slew: antenna buffers stopped ($message)"
+        set markers -1
+    }
+}
+
 if {$markers == 0 && $antennas <= $antennas_before} {
     write_db $build/eco.odb
     puts "eco_slew: block written, $markers routing violations, $antennas antenna violations\
