@@ -529,7 +529,11 @@ standard-cell area of the synthesized netlist plus the macro area, over the
 core area. The core lies about 10 um inside the die on each side.
 
 The outline was fixed at RTL freeze from the areas below, measured on the
-synthesized netlist of the frozen RTL (43,230 cells). The RTL files are
+synthesized netlist of the frozen RTL (43,230 cells). The floorplan stage
+draws this outline as it stands; cells added by later RTL changes fill it,
+and the stage reports the starting utilization that results (46.21% with
+the third reset stages of section 10.1), which the floorplan check holds
+to 46% +- 0.5. The RTL files are
 unchanged since commit 28a29c0, and the commit that records this table is
 tagged ``rtl-freeze``. A later RTL change needs a reason
 from a report, a review finding or a failing test.

@@ -53,6 +53,8 @@ set_max_transition $slew_search [current_design]
 set report $build/eco_slew_violators.rpt
 report_check_types -max_slew -violators > $report
 set_max_transition $slew_limit [current_design]
+set limit_report $build/eco_slew_violators_limit.rpt
+report_check_types -max_slew -violators > $limit_report
 
 proc violating_pins {report} {
     set pins {}
@@ -97,6 +99,28 @@ foreach name [violating_pins $report] {
 }
 puts "eco_slew: [dict size $repair_nets] signal nets and [dict size $clock_nets] clock nets over\
     [format %.2f $slew_search] ns"
+
+# A clock net is changed only where it is over the limit itself. A copy of
+# its buffer changes the tree's delays, which no later stage balances: in run
+# F21 the second pass copied clkbuf_3_3_0_clk_split0, a trunk buffer whose net
+# read between 0.45 and 0.5 ns, and the copy's load took its feeding net to
+# 0.59 ns at ss, setup to -0.058 ns and hold to -0.002 ns at sign-off.
+set over_limit [dict create]
+foreach name [violating_pins $limit_report] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin ne ""} {
+        dict set over_limit [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
+    }
+}
+foreach name [dict keys $clock_nets] {
+    if {![dict exists $over_limit $name]} {
+        puts "eco_slew: clock net $name is under [format %.2f $slew_limit] ns, left as it is"
+        dict unset clock_nets $name
+    }
+}
 
 if {![dict size $repair_nets] && ![dict size $clock_nets]} {
     puts "eco_slew: no net to repair, block unchanged"
@@ -172,9 +196,14 @@ foreach name [dict keys $driver_pins] {
 # five clock buffers within 180 um and two 500 and 900 um away by the south
 # macro row, with 0.25 pF of wire and 0.57 ns at ss on the far inputs, where
 # the tree step's placement estimates had read under 0.22 ns. The loads more
-# than 300 um from the buffer move to a copy of it at their centre, fed from
-# the same net, so that no load gains a stage. The copy and its wire load that
-# net too, so its driver must be a strong clock buffer: in run F18 the copy of
+# than 300 um from the buffer move to a copy of it beside the buffer, fed
+# from the same net, so that no load gains a stage and the copy alone drives
+# the far wire. A copy at the far loads' centre put that wire on the feeding
+# net instead: in run F21 the first pass's copy of
+# clkbuf_5_14_0_clk_split0_split1_split2 took its feeding net to 0.70 ns at
+# ss, the second pass copied that net's buffer too, and setup (-0.058 ns) and
+# hold (-0.002 ns) failed at sign-off. The copy loads the feeding net with
+# one more pin, so its driver must be a strong clock buffer: in run F18 the copy of
 # clkbuf_5_14__f_clk_split0_split1_split2 hung on the net of a balancing
 # delay cell (clkdlybuf4s15_2), whose slew rose to 0.80 ns at ff and whose
 # delay to 0.68 ns, and the read-data registers of u_tile1_slot0 below it
@@ -220,15 +249,11 @@ foreach name [dict keys $clock_nets] {
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
     [$copy findITerm X] connect $copy_net
-    set sum_x 0
-    set sum_y 0
     foreach load $far {
         [lindex $load 0] disconnect
         [lindex $load 0] connect $copy_net
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
     }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setLocation $dx $dy
     $copy setPlacementStatus PLACED
     incr clock_copies
     puts "eco_slew: clock net $name, [llength $far] of [expr {[llength $far] + $near}] loads moved to a copy of\
