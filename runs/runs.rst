@@ -138,6 +138,11 @@ F18    cb59d9c    sign-off         +0.074    0.000     -1.008    n/a       0    
 X1     abf3182    sign-off         +0.300    0.000     -0.125 s  n/a       0      n/a         trial; scan_in hold, 3 slew
 F19    abf3182    sign-off         +0.299    0.000     +0.056    n/a       0      n/a         FAIL: 3 slew pins, die area
 F19e   abf3182    sign-off         -1.386    n/a       n/a       n/a       0      n/a         bsu_eco FAIL: slack, clocks
+X2     (tree)     slew repair      +0.299    0.000     +0.056    n/a       0      n/a         trial; buffer at weak pin
+X3     (tree)     ECO patch        -0.053    -0.05     +0.055    0         n/a    n/a         trial; diodes move, leaf
+F20    23b8ed7    base ECO stage   +0.153    0.000     +0.077    0         n/a    n/a         slew repair dropped
+X4     (tree)     slew repair      n/a       n/a       n/a       n/a       0      n/a         trial; antenna buffers
+F21    c73541f    sign-off         -0.058    -0.29     -0.002    n/a       0      555,115     FAIL: clock copies
 F16    1684206    base ECO stage   n/a       n/a       n/a       n/a       n/a    n/a         stopped for new bench phases
 F17    873523c    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     SIGNOFF PASS, release run
 F17    873523c    release          +0.409    0.000     +0.311 s  n/a       0      551,030     --release PASS, 30 passed
@@ -178,3 +183,4 @@ The records below give cause, fix and figures of each run.
 * F17 Clean run of release 1.0 (F16, F17)
 * F19 New layout of both revisions with the port registers' reset (F18,
   X1, F19)
+* F20 Fixed outline and the ECO stages' repairs (X2 to X4, F20 to F22)

@@ -17,31 +17,32 @@ the block, and the signal wiring of the central channel, where the engine
 and the list banks stand, between the two macro rows. The placed block of
 run R7, with the registers coloured by unit, is in `runs/place.png`.
 
-## State of the current RTL (run F19)
+## State of the current RTL (runs F19 to F21)
 
 The RTL now resets the port registers one edge before the logic behind
-them (block specification, section 10.1), so both revisions were laid out
-again. Run F19 (`make signoff` from a clean clone of abf3182, with 6d0f4c8
-pulled in during detailed routing, before the ECO stage; run record F19)
-signs off **neither revision**:
+them (block specification, section 10.1), so both revisions are being laid
+out again. **Neither revision is signed off on the new RTL yet.**
 
-- `bsu`: SIGNOFF FAIL, 27 passed; failed: electrical (3 slew pins at ss,
-  0.666 ns, on one net) and goals (die area 5.0743e6 um2 against 5.06e6;
-  the reset scheme's cells widened the outline). Slack passes everywhere:
-  setup +0.299 ns at ss (release 1.0: +0.409 ns), hold +0.056 ns at ff.
-- `bsu_eco`: SIGNOFF FAIL, 26 passed; failed: slack (setup -1.386 ns at
-  ss), clocks (10 clock pins at 169.7 ps at tt), goals (die area); open:
-  electrical (119 slew pins at ss, 1 capacitance pin).
+- `bsu`, run F21 (clean clone of c73541f with run F20's stage databases up
+  to detailed routing; run record F20): SIGNOFF FAIL, 27 passed; failed:
+  slack (setup -0.058 ns at ss, hold -0.002 ns at ff) and electrical (6
+  slew pins at ss), all from two clock-buffer copies of the slew repair,
+  mended in d3e421a. The die area goal now passes (5.0575e6 um2, the
+  outline fixed at RTL freeze; F19 5.0743e6), and so do DRC, LVS, clocks,
+  crossings, gatesim, bench, coverage and mutants.
+- `bsu_eco` has not been laid out on F21's base revision. Its repair's
+  changes after F19 (diodes that move with their loads, a stronger clock
+  leaf) took setup from -1.386 ns to -0.053 ns (flow) on F19's base in
+  trial X3.
 
-The table of targets below is release 1.0's, from the layout of the RTL
-before this change (runs F12 to F17); it is not true of the current RTL,
-whose figures are those of run record F19, some of them worse. The
-reset-edge check (`make reset-ports`) and the scan first-stage rule
-(`make scan-shift-fails`, fault `end`) pass on the current sources. The
-scan tracer fix after F19 (delay cells on the scan inputs) was run by hand
-on F19's final netlists (SCAN SHIFT PASS for both); no `make signoff` has
-run it. A clean-clone CI dry run of 6d0f4c8 with an empty HOME printed
-`ci: 30 passed, 0 failed` (18 min 58 s, beside run F19).
+Figures worse than release 1.0's table below: base setup (F19 +0.299 ns,
+F20's extracted ECO block +0.153 ns, against +0.409 ns; cause in run record
+F20, section 7) and every `bsu_eco` timing figure. The table below is
+release 1.0's, from the layout of the RTL before this change (runs F12 to
+F17); it is not true of the current RTL. The reset-edge check (`make
+reset-ports`) and the scan first-stage rule (`make scan-shift-fails`, fault
+`end`) pass on the current sources. A clean-clone CI dry run of 5718f15
+with an empty HOME printed `ci: 30 passed, 0 failed` (20 min 35 s).
 
 ## Release 1.0
 
