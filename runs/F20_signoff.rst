@@ -166,8 +166,61 @@ so that the copy alone drives the far wire (d3e421a).
 =====
 
 A clean clone of d3e421a with F20's stage databases up to detailed routing,
-then the base revision's steps of ``make signoff`` (``signoff-run`` and the
-own steps, with ``make -k``). Its figures are in section 8.
+then the base revision's steps of ``make signoff`` (``make -k signoff-run
+scan-shift-final xcheck clock-report flow-timing check-floorplan
+check-density-routed trace-compare handoff``), at 8 threads. The ECO stage
+repeated F20's. The slew repair's first pass repaired 27 signal nets and
+one clock net (its copy now beside ``clkbuf_5_14_0_clk_split0_split1_split2``),
+buffered the two SRAM address pins and was written (+0.154 ns, hold
++0.077 ns on its extraction); the second pass repaired 7 signal nets and
+left the copy's net, under 0.5 ns, as it was. Flow timing at the finishing
+stage: +0.108 ns, hold +0.077 ns.
+
+``signoff-run`` gave **SIGNOFF PASS bsu: 29 passed** (not applicable: lock,
+frozen, levels, faults, record), with no ``bsu`` row in ``signoff/pending``.
+Every own step passed: SCAN SHIFT PASS (chains of the final netlist),
+XCHECK PASS, clock report PASS, flow timing PASS, floorplan all targets met,
+density 47.7% (engine) and 23.0% (ring node) against 60%, trace compare
+identical over 50,585 clk and 13,489 ring_clk cycles, hand-off views one
+corner a session (ss +0.244 / +0.488 ns, tt +2.097 / +0.168 ns, ff
++2.835 / +0.077 ns, the flow's extraction).
+
+==========================================  ===================  ==========
+Figure                                      F22                  Release 1.0
+==========================================  ===================  ==========
+Setup, func, ss                             +0.154 ns            +0.409 ns
+Setup, func, tt / ff                        +2.045 / +2.799 ns   +2.261 / +2.947 ns
+Hold, func, ss / tt / ff                    +0.488 / +0.168 /    +0.391 / +0.120 /
+                                            +0.077 ns            +0.049 ns
+Setup, shift, ss                            +2.362 ns            +2.769 ns
+Hold, shift, ss / tt / ff                   +0.317 / +0.120 /    +0.311 / +0.119 /
+                                            +0.056 ns            +0.049 ns
+Clock-pin slew at tt                        112.3 ps             122.2 ps
+Port registers, func, ss / tt / ff          0.179 / 0.097 /      0.343 / 0.174 /
+                                            0.062 ns             0.108 ns
+Port registers, shift, ss / tt / ff         0.461 / 0.276 /      0.343 / 0.183 /
+                                            0.177 ns             0.113 ns
+Skew of clk at ss / tt / ff (clock report)  0.786 / 0.443 /      0.712 / 0.375 /
+                                            0.285 ns             0.232 ns
+List bank to engine at ss / tt / ff         0.390 / 0.223 /      0.568 / 0.318 /
+                                            0.144 ns             0.203 ns
+Macro clock pins at ss, range               -0.301 to +0.218 ns  -0.239 to +0.054 ns
+Skew of ring_clk at ss                      0.093 ns             0.081 ns
+Slew, capacitance, fanout                   none over            none over
+Density, engine / ring node                 47.7% / 23.0%        45.6% / 21.6%
+Die                                         5.0575e6 um2         5.0575e6 um2
+Utilization, start / routed                 46.21% / 52.35%      46.06% / 52.27%
+Power (workload, tt) / IR drop              84.06 mW / 0.21%     84.94 mW / 0.21%
+Coverage, lines / branches                  99.66% / 99.01%      99.65% / 98.99%
+Mutants, all / control                      29 of 30, 19 of 20   29 of 30, 19 of 20
+==========================================  ===================  ==========
+
+The figures that got worse against release 1.0: setup in func at every
+corner and in shift at ss, the port registers in shift mode, the skew of
+both clocks, the macro clock pins' range, and the density near the engine.
+Each stays within its limit; setup and the skew of ``clk`` (0.786 ns
+against the specification's 0.6 ns, section 12.6, which sign-off does not
+judge) are the ones that matter. Their cause on this layout is section 7's.
 
 7 Not met, and next steps
 =========================
@@ -186,6 +239,6 @@ own steps, with ``make -k``). Its figures are in section 8.
   ``u_buffer_ctrl.engine_buffer[0]`` to ``u_halo_engine.u_match[1]``, runs
   from the engine to a mux beside ``u_tile2_slot1``'s read-data pins at
   (2187, 84) um and back through 27 ``buf_6`` repeaters.
-* The changed revision was not laid out on F21's or F22's base revision in
-  this record; trial X3 on F19's base is its only figure with the changes of
-  section 2.3.
+* The changed revision was not laid out on F21's or F22's base revision;
+  trial X3 on F19's base is its only figure with the changes of section
+  2.3. Its steps on F22's base (about 1 h 15 min with sign-off) are next.

@@ -143,6 +143,7 @@ X3     (tree)     ECO patch        -0.053    -0.05     +0.055    0         n/a  
 F20    23b8ed7    base ECO stage   +0.153    0.000     +0.077    0         n/a    n/a         slew repair dropped
 X4     (tree)     slew repair      n/a       n/a       n/a       n/a       0      n/a         trial; antenna buffers
 F21    c73541f    sign-off         -0.058    -0.29     -0.002    n/a       0      555,115     FAIL: clock copies
+F22    d3e421a    sign-off         +0.154    0.000     +0.317 s  n/a       0      555,107     SIGNOFF PASS bsu, 29 passed
 F16    1684206    base ECO stage   n/a       n/a       n/a       n/a       n/a    n/a         stopped for new bench phases
 F17    873523c    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     SIGNOFF PASS, release run
 F17    873523c    release          +0.409    0.000     +0.311 s  n/a       0      551,030     --release PASS, 30 passed

@@ -1,19 +1,19 @@
 name,figure,value
 bsu,bench_tile_cycles,3526
-bsu,cell_area_um2,551030
+bsu,cell_area_um2,555107
 bsu,core_area_um2,4.95973e+06
 bsu,die_area_um2,5.05751e+06
 bsu,die_aspect_ratio,1.5
-bsu,excepted_endpoints,2810
+bsu,excepted_endpoints,2922
 bsu,exceptions,15
-bsu,hold_slack_ns,0.049377
+bsu,hold_slack_ns,0.056349
 bsu,max_delays_ns,13.333
 bsu,period_ns,13.333
-bsu,power_mw,84.9377
-bsu,setup_slack_ns,0.408659
-bsu,synth_cells,43223
-bsu,timed_endpoints,32279
-bsu,wire_length_um,3.73067e+06
+bsu,power_mw,84.0578
+bsu,setup_slack_ns,0.154129
+bsu,synth_cells,45727
+bsu,timed_endpoints,32268
+bsu,wire_length_um,3.72e+06
 bsu_eco,bench_tile_cycles,3526
 bsu_eco,cell_area_um2,557257
 bsu_eco,core_area_um2,4.95973e+06

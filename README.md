@@ -10,39 +10,51 @@ with a flag word for every return. It is one flat sky130hd block with seven
 
 ![Routed block](runs/route.png)
 
-The picture is the routed block of run F12 (a clean `make signoff` of
-7d983b9, whose layout runs F14, F15 and F17 repeat exactly), drawn from its GDS by `scripts/gds_picture.py` (the script of
+The picture is the routed block of run F22 (the base revision signed off on
+the current RTL; run record F20), drawn from its GDS by `scripts/gds_picture.py` (the script of
 `make picture-routed`): the seven SRAMs dark, the met5 supply straps across
 the block, and the signal wiring of the central channel, where the engine
 and the list banks stand, between the two macro rows. The placed block of
 run R7, with the registers coloured by unit, is in `runs/place.png`.
 
-## State of the current RTL (runs F19 to F21)
+## State of the current RTL (run F22)
 
 The RTL now resets the port registers one edge before the logic behind
-them (block specification, section 10.1), so both revisions are being laid
-out again. **Neither revision is signed off on the new RTL yet.**
+them (block specification, section 10.1), so both revisions are laid out
+again. Run F22 (d3e421a: a clean clone with run F20's stage databases up
+to detailed routing, the same inputs by their content stamps, then the base
+revision's steps of `make signoff` at 8 threads; run record F20):
 
-- `bsu`, run F21 (clean clone of c73541f with run F20's stage databases up
-  to detailed routing; run record F20): SIGNOFF FAIL, 27 passed; failed:
-  slack (setup -0.058 ns at ss, hold -0.002 ns at ff) and electrical (6
-  slew pins at ss), all from two clock-buffer copies of the slew repair,
-  mended in d3e421a. The die area goal now passes (5.0575e6 um2, the
-  outline fixed at RTL freeze; F19 5.0743e6), and so do DRC, LVS, clocks,
-  crossings, gatesim, bench, coverage and mutants.
-- `bsu_eco` has not been laid out on F21's base revision. Its repair's
-  changes after F19 (diodes that move with their loads, a stronger clock
-  leaf) took setup from -1.386 ns to -0.053 ns (flow) on F19's base in
-  trial X3.
+- `bsu` is **signed off on the current RTL**: SIGNOFF PASS bsu, 29 passed,
+  with no `bsu` row in `signoff/pending`, and every own step passed (scan
+  shift of the final netlist, four-state check, clock report, flow timing,
+  floorplan, density, trace compare identical over 50,585 clk cycles,
+  hand-off views one corner a session). The outline is the one fixed at RTL
+  freeze (5.0575e6 um2; F19 5.0743e6 failed the goal).
+- Figures of F22 against release 1.0's table below, in run record F20,
+  section 6. Worse, each within its limit: setup +0.154 ns at ss (release
+  +0.409 ns; the clock-gating checks from `pk_valid` to `u_ingest`'s gate
+  copies, cause in run record F20, section 7), setup at tt and ff and in
+  shift mode, port registers in shift mode (0.461 ns against 0.343 ns at
+  ss), skew of `clk` at ss (0.786 ns against 0.712 ns; the specification's
+  0.6 ns, which sign-off does not judge, is missed as before) and of
+  `ring_clk`, macro clock pins' range (-0.301 to +0.218 ns), density near
+  the engine (47.7%). Better: hold (+0.077 ns at ff against +0.049 ns),
+  clock-pin slew (112.3 ps), port registers in func mode, list bank to
+  engine (0.390 ns at ss against 0.568 ns).
+- `bsu_eco` is **not laid out on the current base revision**: its steps
+  did not run on F21's or F22's database. Its repair's changes after F19
+  (antenna diodes that move with their loads, a stronger clock leaf) took
+  setup from -1.386 ns to -0.053 ns (flow) on F19's base in trial X3. The
+  `bsu_eco` column and the `signoff/pending` rows below are release 1.0's.
 
-Figures worse than release 1.0's table below: base setup (F19 +0.299 ns,
-F20's extracted ECO block +0.153 ns, against +0.409 ns; cause in run record
-F20, section 7) and every `bsu_eco` timing figure. The table below is
-release 1.0's, from the layout of the RTL before this change (runs F12 to
-F17); it is not true of the current RTL. The reset-edge check (`make
-reset-ports`) and the scan first-stage rule (`make scan-shift-fails`, fault
-`end`) pass on the current sources. A clean-clone CI dry run of 5718f15
-with an empty HOME printed `ci: 30 passed, 0 failed` (20 min 35 s).
+The table of targets below is release 1.0's, from the layout of the RTL
+before this change (runs F12 to F17).
+`runs/signoff.csv` holds F22's recorded figures for `bsu` (written by
+`signoff run --record`) and F17's for `bsu_eco`. A clean-clone CI dry run
+of 5718f15 with an empty HOME printed `ci: 30 passed, 0 failed` (20 min
+35 s); the later commits change the slew repair, which CI does not run,
+documents and records.
 
 ## Release 1.0
 
@@ -76,9 +88,9 @@ for byte, so the layout figures of F15 hold for the release.
 hand-off views (`make handoff`, `make eco-handoff`) from the repository; the
 ECO scripts are in `eco/`, and the ECO patch is `eco/rtl.patch` with the
 netlist logic `eco/eco_logic.sv` (testbench and model changes in
-`eco/tb.patch` and `eco/model.patch`). `runs/signoff.csv` holds the figures
-that F17's sign-off runs recorded (written by `signoff run --record`),
-which equal F15's.
+`eco/tb.patch` and `eco/model.patch`). F17's sign-off runs recorded their figures
+in `runs/signoff.csv` (written by `signoff run --record`); the `bsu` lines
+there are now F22's.
 
 ## Targets and results
 
@@ -170,17 +182,16 @@ Open items, beside the rows above that miss:
   step read from F15: the diodes that the repair's antenna rounds add after
   its last sizing, and the new nets that run across the die between the
   tile records and the engine.
-- The base revision's slew repair (`flow/eco_slew.tcl`) counts antenna nets
-  after its incremental route has started, as the changed revision's repair
-  did before 4b71a1a (run record E11, section 5), so it can throw away a
-  repair that leaves as many antenna nets as its start. It did not bind in
-  F12, F14 or F15 (0 antenna nets before and after); it is left as it is, since
-  the base revision is signed off and a change would rebuild it.
+- The slew repair (`flow/eco_slew.tcl`) keeps the ECO stage's block when
+  its routing ends with more antenna nets than before. In run F20 this
+  threw away a repair of 27 nets, over two SRAM address pins that no diode
+  mends; the repair now puts antenna buffers at such pins (c73541f), as the
+  ECO stage does. It still counts the antenna nets before its routing after
+  its incremental route has started (run record E11, section 5).
 - The tree misses two of the specification's own values (section 12.6),
-  which sign-off does not judge: the skew of `clk` at ss is 0.712 ns against
-  0.6 ns, and list bank to engine 0.568 ns against 0.3 ns (F11 0.665 and
-  0.497 ns before the slew repair moved the far loads of two clock nets to
-  copies of their buffers). Setup meets with +0.409 ns.
+  which sign-off does not judge: on run F22's layout the skew of `clk` at
+  ss is 0.786 ns against 0.6 ns, and list bank to engine 0.390 ns against
+  0.3 ns (release 1.0: 0.712 and 0.568 ns).
 - The early sign-off run of `bsu_eco` lists one `tool:` row in
   `signoff/pending`: on the unstitched netlist the two scan false paths fail
   as matching no path, where the command's help says that exception
