@@ -52,9 +52,8 @@ The table of targets below is release 1.0's, from the layout of the RTL
 before this change (runs F12 to F17).
 `runs/signoff.csv` holds F22's recorded figures for `bsu` (written by
 `signoff run --record`) and F17's for `bsu_eco`. A clean-clone CI dry run
-of 5718f15 with an empty HOME printed `ci: 30 passed, 0 failed` (20 min
-35 s); the later commits change the slew repair, which CI does not run,
-documents and records.
+of 089ef5f with an empty HOME printed `ci: 30 passed, 0 failed` (15 min
+43 s); the commit after it changes this line only.
 
 ## Release 1.0
 
