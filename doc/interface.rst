@@ -217,7 +217,11 @@ writes alike, when every synchronizer first stage of the handshake resolves
 at the first edge after its input changes. Each of the handshake's four
 crossings (request rise and fall into ``clk``, acknowledge rise and fall into
 ``ring_clk``) may take one edge of its clock more, so the design guarantees
-done by the twelfth ``ring_clk`` edge after that edge. A command refused at
+done by the twelfth ``ring_clk`` edge after that edge, and a halo-model read
+by the thirteenth: its core side answers two ``clk`` cycles later than a
+register access (the macro read), so when the request's first stage on
+``clk`` resolves one edge late its acknowledge can miss the ``ring_clk`` edge
+that a register access meets. A command refused at
 once while the node sees the core in reset sets done at the edge that takes
 its last byte.
 

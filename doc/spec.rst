@@ -345,7 +345,7 @@ FILL     1     Ingest is writing it, its bank takes insertions
 WAIT     2     Filled, waiting for the engine
 HALO     3     The engine works on it through its bank
 DRAIN    4     Released by the engine. The drain unit reads DRAIN buffers in
-               tile order, so two can be in DRAIN.
+               tile order, so more than one can be in DRAIN.
 =======  ====  ===============================================================
 
 A filled buffer waits for the engine to finish the tile before it, so the
@@ -533,10 +533,9 @@ synthesized netlist of the frozen RTL (43,230 cells). The floorplan stage
 draws this outline as it stands; cells added by later RTL changes fill it,
 and the stage reports the starting utilization that results (46.21% with
 the third reset stages of section 10.1), which the floorplan check holds
-to 46% +- 0.5. The RTL files are
-unchanged since commit 28a29c0, and the commit that records this table is
-tagged ``rtl-freeze``. A later RTL change needs a reason
-from a report, a review finding or a failing test.
+to 46% +- 0.5. The frozen RTL is that of commit 28a29c0, and commit
+389a8f6 records this table. A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 =================================  ======================
 Quantity                           Value
