@@ -200,6 +200,139 @@ foreach group [split_loads $loads $leaf_size [expr {100 * $dbu}]] {
 }
 puts "cts: [llength $loads] ungated registers of clk on $index leaf buffers"
 
+# Enable cones of late inputs. pk_valid arrives 8.7 ns into the period and
+# reaches u_ingest's clock gate through its enable OR, whose other inputs are
+# registers of the ingest unit. Placed by wirelength, the OR stood by those
+# registers (x = 900 um on F20's block), and the enable ran back through
+# 1.73 ns of repeaters to the gate copies that clock the skid registers at
+# x = 110 to 165 um, the worst setup path of runs F19 to F22 (clock gating
+# check, +0.154 ns at ss on F22). The copies of a gate that clock port
+# registers get their own copy of the enable's logic, from the gate back to
+# the nets that an input port drives through its buffers, placed at those
+# copies' centre; the other copies keep the original logic. Buffers on the
+# way are passed through, not copied, and the copied cells read the same
+# nets as the originals.
+proc port_driven {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return 1 }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {![string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+# The logic driver of a net, past buffers that drive nothing else
+proc logic_driver {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return NULL }
+        set inst [$driver getInst]
+        if {![string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} { return $inst }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+# Logic cells on paths from an input port to the net, within depth levels
+proc port_cone {net depth} {
+    set inst [logic_driver $net]
+    if {$inst eq "NULL" || $depth == 0 || [[$inst getMaster] isBlock]} { return {} }
+    set master [[$inst getMaster] getName]
+    if {[string match *df* $master] || [string match *dl* $master] || [string match *conb* $master]} { return {} }
+    set cone {}
+    set on_path 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[port_driven [$iterm getNet]]} {
+            set on_path 1
+            continue
+        }
+        set below [port_cone [$iterm getNet] [expr {$depth - 1}]]
+        if {[llength $below]} {
+            set on_path 1
+            lappend cone {*}$below
+        }
+    }
+    if {$on_path} { lappend cone $inst }
+    return $cone
+}
+set cone_copies 0
+foreach gate $gates {
+    set enable [[$gate findITerm GATE] getNet]
+    set cone   [lsort -unique [port_cone $enable 4]]
+    if {![llength $cone]} continue
+    set root [logic_driver $enable]
+    # Copies of this gate whose registers include port registers
+    set targets {}
+    foreach iterm [$enable getITerms] {
+        set copy [$iterm getInst]
+        if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "GATE"
+            || ![string match *dlclkp* [[$copy getMaster] getName]]} continue
+        set ports 0
+        foreach load [[[$copy findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal] && [dict exists $port_set [$load getInst]]} { incr ports }
+        }
+        if {$ports} { lappend targets $iterm }
+    }
+    if {![llength $targets]} continue
+    set xs [lmap iterm $targets {expr {[[$iterm getBBox] xCenter]}}]
+    set ys [lmap iterm $targets {expr {[[$iterm getBBox] yCenter]}}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set copies [dict create]
+    foreach inst $cone {
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_port_copy"]
+        dict set copies $inst $copy
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        join_ring $copy
+    }
+    foreach inst $cone {
+        set copy [dict get $copies $inst]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                set out [odb::dbNet_create $block "[$inst getName]_port_copy_net"]
+                [$copy findITerm $pin] connect $out
+                continue
+            }
+            if {![$iterm isInputSignal]} continue
+            set source [logic_driver $net]
+            if {$source ne "NULL" && [dict exists $copies $source]} {
+                # filled in below, once every copy has its output net
+                continue
+            }
+            [$copy findITerm $pin] connect $net
+        }
+    }
+    foreach inst $cone {
+        set copy [dict get $copies $inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set source [logic_driver [$iterm getNet]]
+            if {$source ne "NULL" && [dict exists $copies $source]} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect \
+                    [[[dict get $copies $source] getFirstOutput] getNet]
+            }
+        }
+    }
+    set root_net [[[dict get $copies $root] getFirstOutput] getNet]
+    foreach iterm $targets {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    incr cone_copies [llength $cone]
+    puts [format "cts: %s enable cone of %d cells (%s) copied for %d port copies at (%.1f, %.1f) um" \
+        [$gate getName] [llength $cone] [join [lmap inst $cone {[$inst getMaster] getName}] " "] \
+        [llength $targets] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "cts: $cone_copies enable-cone cells copied"
+
 # Enable and test-enable trees of the gate copies. A gate's enable now
 # reaches up to 436 copies over a whole list bank, and electrical repair made
 # a chain of buffers of it (3.3 ns past the gating check at the slow corner on
