@@ -144,6 +144,11 @@ F20    23b8ed7    base ECO stage   +0.153    0.000     +0.077    0         n/a  
 X4     (tree)     slew repair      n/a       n/a       n/a       n/a       0      n/a         trial; antenna buffers
 F21    c73541f    sign-off         -0.058    -0.29     -0.002    n/a       0      555,115     FAIL: clock copies
 F22    d3e421a    sign-off         +0.154    0.000     +0.317 s  n/a       0      555,107     SIGNOFF PASS bsu, 29 passed
+F23    7d3b148    sign-off         +0.154    0.000     +0.317 s  n/a       0      555,107     SIGNOFF PASS bsu, = F22
+X5     (tree)     clock tree       -0.054    -0.054    +0.095    n/a       n/a    n/a         trial; enable cone copied
+F24    dcac29f    global route     +0.102    0.000     +0.068    0         n/a    n/a         enable cone of pk_valid
+F24    dcac29f    sign-off         +0.190    0.000     +0.313 s  n/a       0      554,642     SIGNOFF PASS bsu, 29 passed
+F24e   dcac29f    sign-off         -0.103    -0.10     +0.064    n/a       0      560,895     bsu_eco FAIL: slack, clocks, slew
 F16    1684206    base ECO stage   n/a       n/a       n/a       n/a       n/a    n/a         stopped for new bench phases
 F17    873523c    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     SIGNOFF PASS, release run
 F17    873523c    release          +0.409    0.000     +0.311 s  n/a       0      551,030     --release PASS, 30 passed
@@ -185,3 +190,5 @@ The records below give cause, fix and figures of each run.
 * F19 New layout of both revisions with the port registers' reset (F18,
   X1, F19)
 * F20 Fixed outline and the ECO stages' repairs (X2 to X4, F20 to F22)
+* F23 Enable cone of late inputs, and both revisions on the current RTL
+  (F23, X5, F24)

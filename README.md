@@ -10,50 +10,61 @@ with a flag word for every return. It is one flat sky130hd block with seven
 
 ![Routed block](runs/route.png)
 
-The picture is the routed block of run F22 (the base revision signed off on
-the current RTL; run record F20), drawn from its GDS by `scripts/gds_picture.py` (the script of
+The picture is the routed block of run F24 (the base revision signed off on
+the current RTL; run record F23), drawn from its GDS by `scripts/gds_picture.py` (the script of
 `make picture-routed`): the seven SRAMs dark, the met5 supply straps across
 the block, and the signal wiring of the central channel, where the engine
 and the list banks stand, between the two macro rows. The placed block of
 run R7, with the registers coloured by unit, is in `runs/place.png`.
 
-## State of the current RTL (run F22)
+## State of the current RTL (run F24)
 
 The RTL now resets the port registers one edge before the logic behind
 them (block specification, section 10.1), so both revisions are laid out
-again. Run F22 (d3e421a: a clean clone with run F20's stage databases up
-to detailed routing, the same inputs by their content stamps, then the base
-revision's steps of `make signoff` at 8 threads; run record F20):
+again. Run F24 (dcac29f: a clean clone with run F23's stage databases up to
+placement, the same inputs by their content stamps, then `make -k signoff`
+from the tree stage at 8 threads; run record F23):
 
 - `bsu` is **signed off on the current RTL**: SIGNOFF PASS bsu, 29 passed,
   with no `bsu` row in `signoff/pending`, and every own step passed (scan
   shift of the final netlist, four-state check, clock report, flow timing,
   floorplan, density, trace compare identical over 50,585 clk cycles,
-  hand-off views one corner a session). The outline is the one fixed at RTL
-  freeze (5.0575e6 um2; F19 5.0743e6 failed the goal).
-- Figures of F22 against release 1.0's table below, in run record F20,
-  section 6. Worse, each within its limit: setup +0.154 ns at ss (release
-  +0.409 ns; the clock-gating checks from `pk_valid` to `u_ingest`'s gate
-  copies, cause in run record F20, section 7), setup at tt and ff and in
-  shift mode, port registers in shift mode (0.461 ns against 0.343 ns at
-  ss), skew of `clk` at ss (0.786 ns against 0.712 ns; the specification's
-  0.6 ns, which sign-off does not judge, is missed as before) and of
-  `ring_clk`, macro clock pins' range (-0.301 to +0.218 ns), density near
-  the engine (47.7%). Better: hold (+0.077 ns at ff against +0.049 ns),
-  clock-pin slew (112.3 ps), port registers in func mode, list bank to
-  engine (0.390 ns at ss against 0.568 ns).
-- `bsu_eco` is **not laid out on the current base revision**: its steps
-  did not run on F21's or F22's database. Its repair's changes after F19
-  (antenna diodes that move with their loads, a stronger clock leaf) took
-  setup from -1.386 ns to -0.053 ns (flow) on F19's base in trial X3. The
-  `bsu_eco` column and the `signoff/pending` rows below are release 1.0's.
+  hand-off views one corner a session). The make loop was stopped once
+  during the clock report and its remaining steps were run by `make -k` in
+  the same clone (run record F23, section 4).
+- The tree stage now gives the gate copies that clock port registers their
+  own copy of the enable logic from `pk_valid` (dcac29f), which took the
+  `pk_valid` paths off the top: setup +0.190 ns at ss (F22 and F23 +0.154
+  ns). The worst path is now `u_buffer_ctrl.engine_buffer[0]` to
+  `u_halo_engine.u_match[1]`, through weak repeaters over 2.5 mm.
+- Figures of F24 against release 1.0's table below, in run record F23,
+  section 4. Worse, each within its limit: setup at ss, tt and ff (+0.190,
+  +2.235, +2.936 ns against +0.409, +2.261, +2.947 ns) and in shift mode
+  (+2.380 ns against +2.769 ns), hold in shift mode at tt (+0.118 ns
+  against +0.119 ns), port registers in shift mode (0.468 ns against 0.343
+  ns at ss), skew of `clk` (0.807 ns at ss against 0.712 ns; the
+  specification's 0.6 ns, which sign-off does not judge, is missed as
+  before) and of `ring_clk` (0.090 ns against 0.081 ns), macro clock pins'
+  range (-0.303 to +0.216 ns), density near the engine (48.1% against
+  45.6%). Better: hold in func mode (+0.067 ns at ff against +0.049 ns),
+  clock-pin slew (112.4 ps), port registers in func mode, list bank to
+  engine (0.403 ns at ss against 0.568 ns).
+- `bsu_eco` is **laid out on F24's base revision and not signed off**:
+  SIGNOFF FAIL bsu_eco, 27 passed, failed on slack, clocks and electrical
+  (run with release 1.0's pending rows). Setup -0.103 ns at ss on the same
+  engine-buffer path, whose select tree the patch loads at its root; 16
+  clock pins over 150 ps at tt (170.2 ps, a `clkbuf_4` leaf with six far
+  new flops); 96 slew pins at ss and 8 at tt (release 1.0 147 and 24), none
+  at ff; no capacitance pin over; 386 of the 400 changes. `eco-check`,
+  its failing copy, the scan shift of the changed netlist and the hand-off
+  views pass or were written. The `signoff/pending` rows of `bsu_eco` now
+  state these misses with their causes; with them the three checks read
+  OPEN (`signoff run --only`, run record F23, section 5).
 
 The table of targets below is release 1.0's, from the layout of the RTL
 before this change (runs F12 to F17).
-`runs/signoff.csv` holds F22's recorded figures for `bsu` (written by
-`signoff run --record`) and F17's for `bsu_eco`. A clean-clone CI dry run
-of 089ef5f with an empty HOME printed `ci: 30 passed, 0 failed` (15 min
-43 s); the commit after it changes this line only.
+`runs/signoff.csv` holds F24's recorded figures of both revisions (written
+by `signoff run --record`).
 
 ## Release 1.0
 
@@ -87,9 +98,9 @@ for byte, so the layout figures of F15 hold for the release.
 hand-off views (`make handoff`, `make eco-handoff`) from the repository; the
 ECO scripts are in `eco/`, and the ECO patch is `eco/rtl.patch` with the
 netlist logic `eco/eco_logic.sv` (testbench and model changes in
-`eco/tb.patch` and `eco/model.patch`). F17's sign-off runs recorded their figures
-in `runs/signoff.csv` (written by `signoff run --record`); the `bsu` lines
-there are now F22's.
+`eco/tb.patch` and `eco/model.patch`). The sign-off runs record their figures
+in `runs/signoff.csv` (written by `signoff run --record`); the lines there
+are now F24's, of both revisions.
 
 ## Targets and results
 
@@ -166,21 +177,27 @@ E15):
 
 Open items, beside the rows above that miss:
 
-- `bsu_eco` is not signed off (rows in `signoff/pending`): 147 slew pins
-  at ss, 24 at tt and 10 at ff, and one capacitance pin at ss (147 fF
-  against 102.5 fF on the scan output of
-  `g_bank[0].u_cand_list.amplitude[20][10]`, which the patch's route took
-  round). With the 400-cell limit spent (397 of 400), the patch's longest
-  nets and a few base nets that its route took round stay over the limit,
-  and the diodes of the repair's last antenna round load them further. The
-  three attempts at the electrical class: the repair on the extracted block
-  (E12, E13, F14: 694 slew pins at ss), the width rule in stage U with 115
-  fewer gates (E15: 198), and the ECO stage's places and taps (E18 to E20,
-  F15: 147); one repeater for each new net instead of `repair_design` (run
-  F15b) gave 149, 84 and 39 at ss, tt and ff and was not kept. The next
-  step read from F15: the diodes that the repair's antenna rounds add after
-  its last sizing, and the new nets that run across the die between the
-  tile records and the engine.
+- `bsu_eco` is not signed off. Release 1.0's layout (F15, F17) missed the
+  slew limit on 147 pins at ss, 24 at tt and 10 at ff and the capacitance
+  limit on one pin, with 397 of the 400 changes spent (the column above).
+  On the current base revision (run F24, the rows in `signoff/pending`) it
+  misses setup by 0.103 ns at ss, the clock-pin slew limit on 16 pins
+  (170.2 ps) and the slew limit on 96 pins at ss and 8 at tt, with 386 of
+  the 400 changes. The attempts at the electrical class: the repair on the
+  extracted block (E12, E13, F14: 694 slew pins at ss), the width rule in
+  stage U with 115 fewer gates (E15: 198), the ECO stage's places and taps
+  (E18 to E20, F15: 147), one repeater for each new net (F15b: 149, 84 and
+  39 at ss, tt and ff, not kept), antenna diodes that move with their
+  loads (F24: 96). The next steps read from F24 (run record F23, section
+  6): an isolating buffer for new loads on a base net with little slack
+  (the setup path's select tree takes four new gates at its root), and a
+  clock leaf that the patch loads with far flops sized up whatever its pin
+  count.
+- The base revision's worst setup path (`u_buffer_ctrl.engine_buffer[0]`
+  to `u_halo_engine.u_match[1]`, +0.190 ns at ss on F24) crosses 2.5 mm
+  from a mux beside `u_tile2_slot1` to the engine through weak repeaters
+  (4.4 ns at ss); the ECO stage sizes cells only. Release 1.0's layout had
+  +0.409 ns.
 - The slew repair (`flow/eco_slew.tcl`) keeps the ECO stage's block when
   its routing ends with more antenna nets than before. In run F20 this
   threw away a repair of 27 nets, over two SRAM address pins that no diode
@@ -188,8 +205,8 @@ Open items, beside the rows above that miss:
   ECO stage does. It still counts the antenna nets before its routing after
   its incremental route has started (run record E11, section 5).
 - The tree misses two of the specification's own values (section 12.6),
-  which sign-off does not judge: on run F22's layout the skew of `clk` at
-  ss is 0.786 ns against 0.6 ns, and list bank to engine 0.390 ns against
+  which sign-off does not judge: on run F24's layout the skew of `clk` at
+  ss is 0.807 ns against 0.6 ns, and list bank to engine 0.403 ns against
   0.3 ns (release 1.0: 0.712 and 0.568 ns).
 - The early sign-off run of `bsu_eco` lists one `tool:` row in
   `signoff/pending`: on the unstitched netlist the two scan false paths fail
