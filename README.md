@@ -64,7 +64,9 @@ from the tree stage at 8 threads; run record F23):
 The table of targets below is release 1.0's, from the layout of the RTL
 before this change (runs F12 to F17).
 `runs/signoff.csv` holds F24's recorded figures of both revisions (written
-by `signoff run --record`).
+by `signoff run --record`). A clean-clone CI dry run of 05cb23c with an
+empty HOME printed `ci: 30 passed, 0 failed` (19 min 50 s); the commit
+after it changes the README only.
 
 ## Release 1.0
 
@@ -211,9 +213,9 @@ Open items, beside the rows above that miss:
 - The early sign-off run of `bsu_eco` lists one `tool:` row in
   `signoff/pending`: on the unstitched netlist the two scan false paths fail
   as matching no path, where the command's help says that exception
-  matching is left unjudged there. It was run again with sign-off 1.6d on
-  873523c (`make eco-early`), on the synthesized netlist of the changed
-  revision, with the same result. The base revision's early run on the stitched
+  matching is left unjudged there. It was run again with sign-off 1.6d in
+  the CI dry run of 05cb23c (`make eco-early`), on the synthesized netlist
+  of the changed revision, with the same result. The base revision's early run on the stitched
   placement, with the same constraints, stands in.
 - Clock nets have no non-default rule and are not routed ahead of the signal
   nets: a rule of twice the spacing stalled global routing (route record,
