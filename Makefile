@@ -173,7 +173,7 @@ $(BUILD)/groute.inputs: $(SETTINGS) flow/session.tcl flow/groute.tcl $(FLOW_SDC)
 $(BUILD)/route.inputs: $(SETTINGS) flow/session.tcl flow/droute.tcl $(FLOW_SDC) $(BUILD)/groute.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(BUILD)/eco.inputs: $(SETTINGS) flow/session.tcl flow/extract.tcl flow/eco.tcl flow/eco_slew.tcl $(FLOW_SDC) $(BUILD)/route.odb FORCE
+$(BUILD)/eco.inputs: $(SETTINGS) flow/session.tcl flow/extract.tcl flow/eco.tcl flow/repeater_chains.tcl flow/eco_slew.tcl $(FLOW_SDC) $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/final.inputs: $(SETTINGS) flow/session.tcl flow/finish.tcl flow/gds.py $(FLOW_SDC) $(VIEWS) $(BUILD)/eco.odb FORCE

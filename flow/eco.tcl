@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/session.tcl
+source flow/repeater_chains.tcl
 set ::clock_tree_built 1
 open_stage $build/route.odb
 set_propagated_clock [all_clocks]
@@ -75,6 +76,11 @@ global_route -start_incremental
 # above 0.5 ns of slew (wire37589 on the worst path: 1.03 ns, 0.89 ns of
 # delay), so the two weakest sizes of each buffer are kept out here.
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+# Delay cells are for hold. On run F24's block the electrical repair put a
+# dlymetal6s2s_1 at the a221oi_4 output of the worst setup path (0.41 ns),
+# so they are kept out until the hold repair.
+set delay_cells {sky130_fd_sc_hd__dlymetal6s2s_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__dlyb*}
+set_dont_use $delay_cells
 
 # Slew and capacitance are repaired on the extracted parasitics. The
 # estimator warns that it has no placement estimate for these nets
@@ -82,6 +88,15 @@ set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clk
 if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
     puts "eco: electrical repair stopped: $message"
 }
+
+# Repeater chains on the paths within the setup margin are thinned
+# (flow/repeater_chains.tcl). The nets that this joins keep the extracted
+# parasitics of one of their pieces in this session, so the sizing below
+# reads them short; sign-off reads them whole. On F24's routed block the
+# rule took the worst path's 13 repeaters after its mux to 4 (trial X6).
+report_extracted "before thinning"
+thin_repeater_chains $setup_margin 350
+report_extracted "after thinning (joined nets read short)"
 
 # Setup is repaired by sizing and pin swaps only. On the routed block of run
 # R11, buffer removal crashed the repair (signal 11 in Resizer::stitchTrees,
@@ -92,6 +107,7 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
                 -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose} message]} {
     puts "eco: setup repair stopped: $message"
 }
+unset_dont_use $delay_cells
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
     puts "eco: hold repair stopped: $message"
 }
