@@ -149,6 +149,8 @@ X5     (tree)     clock tree       -0.054    -0.054    +0.095    n/a       n/a  
 F24    dcac29f    global route     +0.102    0.000     +0.068    0         n/a    n/a         enable cone of pk_valid
 F24    dcac29f    sign-off         +0.190    0.000     +0.313 s  n/a       0      554,642     SIGNOFF PASS bsu, 29 passed
 F24e   dcac29f    sign-off         -0.103    -0.10     +0.064    n/a       0      560,895     bsu_eco FAIL: slack, clocks, slew
+X6     9a63604    base ECO stage   +0.363    0.000     +0.077    n/a       0      n/a         repeater chains thinned
+F25    9a63604    sign-off         +0.365    0.000     +0.313 s  n/a       0      554,546     SIGNOFF PASS bsu, 29 passed
 F16    1684206    base ECO stage   n/a       n/a       n/a       n/a       n/a    n/a         stopped for new bench phases
 F17    873523c    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     SIGNOFF PASS, release run
 F17    873523c    release          +0.409    0.000     +0.311 s  n/a       0      551,030     --release PASS, 30 passed
@@ -192,3 +194,5 @@ The records below give cause, fix and figures of each run.
 * F20 Fixed outline and the ECO stages' repairs (X2 to X4, F20 to F22)
 * F23 Enable cone of late inputs, and both revisions on the current RTL
   (F23, X5, F24)
+* F25 Repeater chains thinned in the ECO stage, clock leaves of far new
+  flops (X6, Y1, F25)

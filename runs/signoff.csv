@@ -1,19 +1,19 @@
 name,figure,value
 bsu,bench_tile_cycles,3526
-bsu,cell_area_um2,554642
+bsu,cell_area_um2,554546
 bsu,core_area_um2,4.95973e+06
 bsu,die_area_um2,5.05751e+06
 bsu,die_aspect_ratio,1.5
 bsu,excepted_endpoints,2876
 bsu,exceptions,15
-bsu,hold_slack_ns,0.055139
+bsu,hold_slack_ns,0.055145
 bsu,max_delays_ns,13.333
 bsu,period_ns,13.333
-bsu,power_mw,84.0258
-bsu,setup_slack_ns,0.189504
+bsu,power_mw,84.0173
+bsu,setup_slack_ns,0.364881
 bsu,synth_cells,45727
 bsu,timed_endpoints,32245
-bsu,wire_length_um,3.72327e+06
+bsu,wire_length_um,3.72302e+06
 bsu_eco,bench_tile_cycles,3526
 bsu_eco,cell_area_um2,560895
 bsu_eco,core_area_um2,4.95973e+06

@@ -10,63 +10,67 @@ with a flag word for every return. It is one flat sky130hd block with seven
 
 ![Routed block](runs/route.png)
 
-The picture is the routed block of run F24 (the base revision signed off on
-the current RTL; run record F23), drawn from its GDS by `scripts/gds_picture.py` (the script of
+The picture is the routed block of run F25 (the base revision signed off on
+the current RTL; run record F25), drawn from its GDS by `scripts/gds_picture.py` (the script of
 `make picture-routed`): the seven SRAMs dark, the met5 supply straps across
 the block, and the signal wiring of the central channel, where the engine
 and the list banks stand, between the two macro rows. The placed block of
 run R7, with the registers coloured by unit, is in `runs/place.png`.
 
-## State of the current RTL (run F24)
+## State of the current RTL (run F25)
 
 The RTL now resets the port registers one edge before the logic behind
 them (block specification, section 10.1), so both revisions are laid out
-again. Run F24 (dcac29f: a clean clone with run F23's stage databases up to
-placement, the same inputs by their content stamps, then `make -k signoff`
-from the tree stage at 8 threads; run record F23):
+again. Run F25 (9a63604: run F24's stage databases up to the detailed
+route, the same inputs by their content stamps, then the ECO stage, slew
+repair and finish, `make signoff-run` and the base revision's own steps
+at 8 threads; run record F25):
 
 - `bsu` is **signed off on the current RTL**: SIGNOFF PASS bsu, 29 passed,
   with no `bsu` row in `signoff/pending`, and every own step passed (scan
   shift of the final netlist, four-state check, clock report, flow timing,
   floorplan, density, trace compare identical over 50,585 clk cycles,
-  hand-off views one corner a session). The make loop was stopped once
-  during the clock report and its remaining steps were run by `make -k` in
-  the same clone (run record F23, section 4).
-- The tree stage now gives the gate copies that clock port registers their
-  own copy of the enable logic from `pk_valid` (dcac29f), which took the
-  `pk_valid` paths off the top: setup +0.190 ns at ss (F22 and F23 +0.154
-  ns). The worst path is now `u_buffer_ctrl.engine_buffer[0]` to
-  `u_halo_engine.u_match[1]`, through weak repeaters over 2.5 mm.
-- Figures of F24 against release 1.0's table below, in run record F23,
-  section 4. Worse, each within its limit: setup at ss, tt and ff (+0.190,
-  +2.235, +2.936 ns against +0.409, +2.261, +2.947 ns) and in shift mode
-  (+2.380 ns against +2.769 ns), hold in shift mode at tt (+0.118 ns
+  hand-off views one corner a session). F25 is not one `make signoff` from
+  a clean clone: it starts from F24's routed database, and its steps ran
+  one `make` call each (the trace compare twice, since its first call ran
+  in a folder without git history; run record F25, section 3).
+- The ECO stage now thins repeater chains on the paths within its setup
+  margin (`flow/repeater_chains.tcl`, 9a63604) and keeps delay cells out of
+  its electrical and setup repairs. F24's worst path,
+  `u_buffer_ctrl.engine_buffer[0]` to `u_halo_engine.u_match[1]`, went from
+  +0.190 ns to +2.346 ns at ss (the chain after the mux `_38482_` from 14
+  repeaters to 5, 4.41 to 2.24 ns), and setup at sign-off from +0.190 to
+  +0.365 ns. The worst path is now the gating check from
+  `g_bank[1].u_cand_list.live[0]` to bank 0's gate copies.
+- Figures of F25 against release 1.0's table below, in run record F25,
+  section 3. Worse, each within its limit: setup at ss, tt and ff (+0.365,
+  +2.188, +2.901 ns against +0.409, +2.261, +2.947 ns) and in shift mode
+  (+2.410 ns against +2.769 ns), hold in shift mode at tt (+0.118 ns
   against +0.119 ns), port registers in shift mode (0.468 ns against 0.343
-  ns at ss), skew of `clk` (0.807 ns at ss against 0.712 ns; the
+  ns at ss), skew of `clk` (0.810 ns at ss against 0.712 ns; the
   specification's 0.6 ns, which sign-off does not judge, is missed as
   before) and of `ring_clk` (0.090 ns against 0.081 ns), macro clock pins'
-  range (-0.303 to +0.216 ns), density near the engine (48.1% against
-  45.6%). Better: hold in func mode (+0.067 ns at ff against +0.049 ns),
-  clock-pin slew (112.4 ps), port registers in func mode, list bank to
-  engine (0.403 ns at ss against 0.568 ns).
-- `bsu_eco` is **laid out on F24's base revision and not signed off**:
-  SIGNOFF FAIL bsu_eco, 27 passed, failed on slack, clocks and electrical
-  (run with release 1.0's pending rows). Setup -0.103 ns at ss on the same
-  engine-buffer path, whose select tree the patch loads at its root; 16
-  clock pins over 150 ps at tt (170.2 ps, a `clkbuf_4` leaf with six far
-  new flops); 96 slew pins at ss and 8 at tt (release 1.0 147 and 24), none
-  at ff; no capacitance pin over; 386 of the 400 changes. `eco-check`,
-  its failing copy, the scan shift of the changed netlist and the hand-off
-  views pass or were written. The `signoff/pending` rows of `bsu_eco` now
-  state these misses with their causes; with them the three checks read
-  OPEN (`signoff run --only`, run record F23, section 5).
+  range (-0.301 to +0.216 ns), density near the engine (47.9% against
+  45.6%). Better: hold in func mode (+0.065 ns at ff against +0.049 ns),
+  clock-pin slew (112.1 ps), port registers in func mode, list bank to
+  engine (0.408 ns at ss against 0.568 ns).
+- `bsu_eco` is **not signed off**. Its last complete layout and sign-off
+  is F24's (on F24's base revision): SIGNOFF FAIL bsu_eco, 27 passed,
+  failed on slack (-0.103 ns at ss), clocks (16 clock pins over 150 ps at
+  tt, 170.2 ps) and electrical (96 slew pins at ss, 8 at tt), with 386 of
+  the 400 changes; the `signoff/pending` rows of `bsu_eco` state these
+  misses and their causes (run record F23, section 5). The changed
+  revision's layout on F25's base, with the ECO stage's clock leaves of
+  far new flops sized up (9a63604), had not ended when this section was
+  written (run record F25, section 4).
 
 The table of targets below is release 1.0's, from the layout of the RTL
 before this change (runs F12 to F17).
-`runs/signoff.csv` holds F24's recorded figures of both revisions (written
-by `signoff run --record`). A clean-clone CI dry run of 05cb23c with an
-empty HOME printed `ci: 30 passed, 0 failed` (19 min 50 s); the commit
-after it changes the README only.
+`runs/signoff.csv` holds F25's recorded figures of `bsu` and F24's of
+`bsu_eco` (written by `signoff run --record`). A clean-clone CI dry run of
+9a63604 with an empty HOME printed `ci: 30 passed, 0 failed` (18 min 7 s);
+the commits after it change the README, run records and recorded figures
+only.
 
 ## Release 1.0
 
@@ -190,16 +194,18 @@ Open items, beside the rows above that miss:
   stage U with 115 fewer gates (E15: 198), the ECO stage's places and taps
   (E18 to E20, F15: 147), one repeater for each new net (F15b: 149, 84 and
   39 at ss, tt and ff, not kept), antenna diodes that move with their
-  loads (F24: 96). The next steps read from F24 (run record F23, section
-  6): an isolating buffer for new loads on a base net with little slack
-  (the setup path's select tree takes four new gates at its root), and a
-  clock leaf that the patch loads with far flops sized up whatever its pin
-  count.
-- The base revision's worst setup path (`u_buffer_ctrl.engine_buffer[0]`
-  to `u_halo_engine.u_match[1]`, +0.190 ns at ss on F24) crosses 2.5 mm
-  from a mux beside `u_tile2_slot1` to the engine through weak repeaters
-  (4.4 ns at ss); the ECO stage sizes cells only. Release 1.0's layout had
-  +0.409 ns.
+  loads (F24: 96). Of the next steps read from F24 (run record F23,
+  section 6), the clock leaves that the patch loads with far flops are now
+  sized up whatever their pin count (9a63604), and the base revision's
+  select path that the patch loads now has +2.3 ns at ss (F25); no
+  isolating buffer for new loads on a base net was tried. The changed
+  revision on F25's base is in run record F25, section 4.
+- The base revision's setup at ss, +0.365 ns on run F25, is below
+  release 1.0's +0.409 ns. Its worst path is the gating check from
+  `g_bank[1].u_cand_list.live[0]` to bank 0's gate copies: the enable
+  crosses 1.9 mm through repeaters already about 250 um apart, and the
+  gate copies take their clock 0.64 ns before the launching register (run
+  record F25, section 5).
 - The slew repair (`flow/eco_slew.tcl`) keeps the ECO stage's block when
   its routing ends with more antenna nets than before. In run F20 this
   threw away a repair of 27 nets, over two SRAM address pins that no diode
@@ -207,8 +213,8 @@ Open items, beside the rows above that miss:
   ECO stage does. It still counts the antenna nets before its routing after
   its incremental route has started (run record E11, section 5).
 - The tree misses two of the specification's own values (section 12.6),
-  which sign-off does not judge: on run F24's layout the skew of `clk` at
-  ss is 0.807 ns against 0.6 ns, and list bank to engine 0.403 ns against
+  which sign-off does not judge: on run F25's layout the skew of `clk` at
+  ss is 0.810 ns against 0.6 ns, and list bank to engine 0.408 ns against
   0.3 ns (release 1.0: 0.712 and 0.568 ns).
 - The early sign-off run of `bsu_eco` lists one `tool:` row in
   `signoff/pending`: on the unstitched netlist the two scan false paths fail
