@@ -1026,12 +1026,13 @@ cells that legalization moves. The earlier form with the floor compare in stage 
 mapped for area, but for the floor behind the subtraction, which is mapped
 for delay; neither uses the flow's larger adders and compares.
 
-Each new flop takes a clock leaf of the registers of its unit on the same
-clock or clock gate: ``cfg_width_window`` joins the configuration registers on
-``clk``, each record copy joins its buffer's ``record_remove_threshold``, each
-``dout1_q[0]`` joins the port-1 capture registers of its macro, and the engine
-flops join the leaves of the engine's clock gate that clock ``cand_range``,
-``u_word`` and the write registers. Among those leaves it takes the one whose
+Each new flop takes an existing clock leaf of its clock. The engine flops
+join the leaves of the engine's clock gate that clock ``cand_range``,
+``u_word`` and the write registers. ``cfg_width_window``, the record copies
+and each ``dout1_q[0]`` run on the ungated ``clk`` and may join any of its
+``clkbuf_4`` leaves, whatever unit their registers belong to (held to their
+own unit's leaves, six record copies in run F24 joined a leaf 100 to 150 um
+away and read 170.2 ps at tt). Among the leaves allowed it takes the one whose
 driver stands nearest its estimated place, where each load beyond 8 on the
 leaf (the base revision's leaves have 1 to 15) counts as 100 um of distance
 (with 10 loads free and 50 um a load, run E15 put 9 new flops on one leaf,

@@ -503,51 +503,6 @@ foreach inst $added {
 
 puts "eco_stage: $out_moved new cells estimated inside a macro put at its nearest edge"
 
-# A clock leaf that the patch loads past eight clock pins gets a clkbuf_8 in
-# place of a weaker driver, and moves with the new cells. The patch prices a
-# leaf's loads over eight (eco/eco_patch.py) but may still choose it: in run
-# F19 the eight new width-window flops joined clk_leaf_net_145, a clkbuf_4
-# with two loads, and its ten clock pins read 169.7 ps at tt against the
-# limit of 150 ps. A leaf whose new flops stand far from it is sized up
-# whatever its pin count: in run F24 six new width-window flops stood 100 to
-# 150 um from clk_leaf_132, a clkbuf_4 with eight clock pins, which read
-# 170.2 ps at tt. The places here are the estimated ones.
-set leaf_reach 60.0
-set leaf_nets [dict create]
-foreach inst $added {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-        dict set leaf_nets [[$clock_pin getNet] getName] 1
-    }
-}
-set leaves_sized 0
-foreach name [lsort [dict keys $leaf_nets]] {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set leaf [$driver getInst]
-    if {![regexp {^sky130_fd_sc_hd__clkbuf_(1|2|4)$} [[$leaf getMaster] getName]]} continue
-    set pins 0
-    set reach 0.0
-    lassign [$leaf getLocation] leaf_x leaf_y
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        incr pins
-        set load [$iterm getInst]
-        if {![dict exists $new_ids [$load getId]]} continue
-        lassign [$load getLocation] x y
-        set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double([$block getDbUnitsPerMicron])}]
-        if {$distance > $reach} { set reach $distance }
-    }
-    if {$pins <= 8 && $reach <= $leaf_reach} continue
-    puts [format "eco_stage: clock leaf %s (%s, %d clock pins, new flops up to %.0f um away) sized to clkbuf_8" \
-        [$leaf getName] [[$leaf getMaster] getName] $pins $reach]
-    $leaf swapMaster [find_master sky130_fd_sc_hd__clkbuf_8]
-    dict set new_ids [$leaf getId] 1
-    incr leaves_sized
-}
-puts "eco_stage: $leaves_sized clock leaves sized up"
-
 # Only the new cells and the tie cells may move. Tie cells stay free, as in
 # the flow's own ECO stage, so that the legalizer can keep their padding.
 # New gates keep four sites free on each side, which spreads a large cone:

@@ -94,8 +94,14 @@ if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
 # parasitics of one of their pieces in this session, so the sizing below
 # reads them short; sign-off reads them whole. On F24's routed block the
 # rule took the worst path's 13 repeaters after its mux to 4 (trial X6).
+# Kept repeaters stand up to 600 um apart: on F25's block a stage took 0.26
+# to 0.30 ns from 130 to 435 um of wire, a buf_16 over 435 um among them.
+# A repeater may have three side loads, and a lone repeater whose pins lie
+# within 80 um goes (flow/repeater_chains.tcl). Paths up to 0.8 ns are
+# read: on F25's block the engine's candidate registers had 0.39 to 0.8 ns
+# through eight such repeaters, which a limit of the setup margin left out.
 report_extracted "before thinning"
-thin_repeater_chains $setup_margin 350
+thin_repeater_chains 0.8 600 3 80
 report_extracted "after thinning (joined nets read short)"
 
 # Setup is repaired by sizing and pin swaps only. On the routed block of run

@@ -11,14 +11,25 @@
 # 350 um of the mux, 2.1 ns of its 4.4 ns. The ECO stage's setup repair
 # sizes cells only (flow/eco.tcl), so such a chain stays as it is.
 #
-# A chain is a run of repeaters on a setup path, each but the last with one
-# load, the next repeater. Of each chain the repeaters are kept whose places
-# lie about `spacing` apart along the chain, the first one, next to the
-# chain's driver, and the last one, which drives the chain's loads; the
-# others are removed. A kept repeater takes at least
-# the size that its next hop needs. The kept repeaters stay where they are,
-# so no new place is chosen and nothing moves into a macro; only the nets of
+# A chain is a run of repeaters on a setup path, each but the last driving
+# the next one and at most `side_loads` other pins. Of each chain the
+# repeaters are kept whose places lie about `spacing` apart along the chain,
+# the first one, next to the chain's driver, and the last one, which drives
+# the chain's loads; the others are removed, and their other loads join the
+# net of the kept repeater before them. A kept repeater takes at least the
+# size that its next hop needs. The kept repeaters stay where they are, so
+# no new place is chosen and nothing moves into a macro; only the nets of
 # the chain change.
+#
+# On run F25's routed block the list banks' gate enables went back 1.4 mm
+# from the engine to bank 0 through eight repeaters 130 to 435 um apart,
+# each with a side load (the next branch of the enable tree), 2.3 ns of the
+# worst path at ss; each stage took 0.26 to 0.30 ns whatever its length, so
+# the stage count, not the wire, set the delay. A run of one or two
+# repeaters is no chain: of those, a repeater is removed whose driver and
+# loads, six at most, lie within `short_span` of one another (a repeater that the
+# placement stage put in for an estimate that no longer holds; F25's path
+# to the ingest gates had a buf_6 12 um from both its driver and its load).
 
 # A repeater: a buffer that no repair of clocks, ports, hold or antennas put
 # there. Hold buffers and antenna buffers keep their purpose; port buffers
@@ -56,9 +67,30 @@ proc chain_loads {inst} {
 
 # Smallest size of a kept repeater for a hop of the given length (um)
 proc chain_size {length} {
+    if {$length > 450} { return sky130_fd_sc_hd__buf_16 }
     if {$length > 300} { return sky130_fd_sc_hd__buf_12 }
     if {$length > 120} { return sky130_fd_sc_hd__buf_8 }
     return sky130_fd_sc_hd__buf_6
+}
+
+# Half perimeter (um) of the places of the pins that a repeater's removal
+# joins on one net: its input net's other pins and its output net's loads
+proc repeater_span {inst} {
+    set xs {}
+    set ys {}
+    foreach pin {A X} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} { return 1e9 }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [chain_place [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} { return 0 }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 proc chain_strength {master} {
@@ -68,7 +100,7 @@ proc chain_strength {master} {
 
 # Thins the chains of the setup paths with slack under `slack_limit` (ns).
 # Returns the number of repeaters removed.
-proc thin_repeater_chains {slack_limit spacing} {
+proc thin_repeater_chains {slack_limit spacing {side_loads 0} {short_span 0}} {
     set block [ord::get_db_block]
     set paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
                    -slack_max $slack_limit -sort_by_slack]
@@ -76,6 +108,7 @@ proc thin_repeater_chains {slack_limit spacing} {
     set remove {}
     set resize {}
     set chains 0
+    set shorts 0
     foreach path_end $paths {
         # Instances of the path's output pins, from start to end (the
         # path lists its pins from the end)
@@ -89,20 +122,38 @@ proc thin_repeater_chains {slack_limit spacing} {
         for {set i 1} {$i < $count} {incr i} {
             set first [lindex $insts $i]
             if {![chain_repeater $first] || [dict exists $seen [$first getName]]} continue
-            # The chain: repeaters from i on, each but the last with one load
+            # The chain: repeaters from i on, each but the last driving the
+            # next and at most side_loads other pins
             set chain [list $first]
             set j $i
             while {$j + 1 < $count} {
                 set current [lindex $insts $j]
                 set next [lindex $insts [expr {$j + 1}]]
                 set loads [chain_loads $current]
-                if {[llength $loads] != 1 || [lindex $loads 0] ne $next || ![chain_repeater $next]} break
+                if {[llength $loads] > 1 + $side_loads || $next ni $loads || "PORT" in $loads
+                    || ![chain_repeater $next]} break
                 lappend chain $next
                 incr j
             }
             set i $j
             foreach inst $chain { dict set seen [$inst getName] 1 }
-            if {[llength $chain] < 3} continue
+            if {[llength $chain] < 3} {
+                # A short run: one repeater of it whose pins all lie close
+                if {$short_span > 0} {
+                    foreach inst $chain {
+                        if {[llength [[[$inst findITerm A] getNet] getBTerms]]
+                            || [llength [[[$inst findITerm X] getNet] getBTerms]]} continue
+                        set joined [expr {[llength [chain_loads $inst]]
+                                          + [llength [[[$inst findITerm A] getNet] getITerms]] - 2}]
+                        if {$joined <= 6 && [repeater_span $inst] <= $short_span} {
+                            lappend remove [$inst getName]
+                            incr shorts
+                            break
+                        }
+                    }
+                }
+                continue
+            }
             # Places along the chain, from the driver of its first repeater
             set head [lindex $insts [expr {[lsearch -exact $insts $first] - 1}]]
             set places [list [chain_place $head]]
@@ -170,6 +221,6 @@ proc thin_repeater_chains {slack_limit spacing} {
         odb::dbNet_destroy $out_net
     }
     puts "repeater chains: [llength $paths] paths under ${slack_limit} ns, $chains chains thinned,\
-          [llength $remove] repeaters removed, [llength $resize] sized up"
+          [llength $remove] repeaters removed ($shorts of them short hops), [llength $resize] sized up"
     return [llength $remove]
 }
