@@ -151,6 +151,11 @@ F24    dcac29f    sign-off         +0.190    0.000     +0.313 s  n/a       0    
 F24e   dcac29f    sign-off         -0.103    -0.10     +0.064    n/a       0      560,895     bsu_eco FAIL: slack, clocks, slew
 X6     9a63604    base ECO stage   +0.363    0.000     +0.077    n/a       0      n/a         repeater chains thinned
 F25    9a63604    sign-off         +0.365    0.000     +0.313 s  n/a       0      554,546     SIGNOFF PASS bsu, 29 passed
+F25e   9a63604    sign-off         +0.299    0.000     +0.055    n/a       0      560,720     bsu_eco FAIL: frozen leaves
+Z1     8e84cb3 *  sign-off         +0.386    0.000     +0.312 s  n/a       0      554,230     trial; chains to 0.45 ns
+F26    8e84cb3    base ECO stage   +0.478    0.000     +0.065    n/a       0      n/a         side loads, short hops
+F26    8e84cb3    sign-off         +0.481    0.000     +0.314 s  n/a       0      554,430     SIGNOFF PASS bsu, 29 passed
+F26e   8e84cb3    sign-off         +0.453    0.000     +0.055    n/a       0      560,700     bsu_eco FAIL; rows: OPEN
 F16    1684206    base ECO stage   n/a       n/a       n/a       n/a       n/a    n/a         stopped for new bench phases
 F17    873523c    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     SIGNOFF PASS, release run
 F17    873523c    release          +0.409    0.000     +0.311 s  n/a       0      551,030     --release PASS, 30 passed
@@ -158,7 +163,8 @@ F17e   873523c    sign-off         +0.201    0.000     +0.038    n/a       0    
 F17e   873523c    release          +0.201    0.000     +0.038    n/a       0      557,257     --release FAIL: electrical
 =====  =========  ===============  ========  ========  ========  ========  =====  ==========  ===========================
 
-The area marked * is Yosys's chip area, macros included.
+The area marked * is Yosys's chip area, macros included. Z1 ran the files
+of 8e84cb3 but for the thinning's slack limit (0.45 ns).
 
 2 Records
 =========
@@ -196,3 +202,5 @@ The records below give cause, fix and figures of each run.
   (F23, X5, F24)
 * F25 Repeater chains thinned in the ECO stage, clock leaves of far new
   flops (X6, Y1, F25)
+* F26 Side-loaded repeater chains and short hops, frozen clock leaves
+  (F25e, Z1, F26, F26e)

@@ -10,67 +10,72 @@ with a flag word for every return. It is one flat sky130hd block with seven
 
 ![Routed block](runs/route.png)
 
-The picture is the routed block of run F25 (the base revision signed off on
-the current RTL; run record F25), drawn from its GDS by `scripts/gds_picture.py` (the script of
+The picture is the routed block of run F26 (the base revision signed off on
+the current RTL; run record F26), drawn from its GDS by `scripts/gds_picture.py` (the script of
 `make picture-routed`): the seven SRAMs dark, the met5 supply straps across
 the block, and the signal wiring of the central channel, where the engine
 and the list banks stand, between the two macro rows. The placed block of
 run R7, with the registers coloured by unit, is in `runs/place.png`.
 
-## State of the current RTL (run F25)
+## State of the current RTL (run F26)
 
 The RTL now resets the port registers one edge before the logic behind
 them (block specification, section 10.1), so both revisions are laid out
-again. Run F25 (9a63604: run F24's stage databases up to the detailed
+again. Run F26 (8e84cb3: run F24's stage databases up to the detailed
 route, the same inputs by their content stamps, then the ECO stage, slew
 repair and finish, `make signoff-run` and the base revision's own steps
-at 8 threads; run record F25):
+at 8 threads; the changed revision at 4 threads; run record F26):
 
 - `bsu` is **signed off on the current RTL**: SIGNOFF PASS bsu, 29 passed,
   with no `bsu` row in `signoff/pending`, and every own step passed (scan
   shift of the final netlist, four-state check, clock report, flow timing,
   floorplan, density, trace compare identical over 50,585 clk cycles,
-  hand-off views one corner a session). F25 is not one `make signoff` from
+  hand-off views one corner a session). F26 is not one `make signoff` from
   a clean clone: it starts from F24's routed database, and its steps ran
-  one `make` call each (the trace compare twice, since its first call ran
-  in a folder without git history; run record F25, section 3).
-- The ECO stage now thins repeater chains on the paths within its setup
-  margin (`flow/repeater_chains.tcl`, 9a63604) and keeps delay cells out of
-  its electrical and setup repairs. F24's worst path,
-  `u_buffer_ctrl.engine_buffer[0]` to `u_halo_engine.u_match[1]`, went from
-  +0.190 ns to +2.346 ns at ss (the chain after the mux `_38482_` from 14
-  repeaters to 5, 4.41 to 2.24 ns), and setup at sign-off from +0.190 to
-  +0.365 ns. The worst path is now the gating check from
-  `g_bank[1].u_cand_list.live[0]` to bank 0's gate copies.
-- Figures of F25 against release 1.0's table below, in run record F25,
-  section 3. Worse, each within its limit: setup at ss, tt and ff (+0.365,
-  +2.188, +2.901 ns against +0.409, +2.261, +2.947 ns) and in shift mode
-  (+2.410 ns against +2.769 ns), hold in shift mode at tt (+0.118 ns
-  against +0.119 ns), port registers in shift mode (0.468 ns against 0.343
-  ns at ss), skew of `clk` (0.810 ns at ss against 0.712 ns; the
-  specification's 0.6 ns, which sign-off does not judge, is missed as
-  before) and of `ring_clk` (0.090 ns against 0.081 ns), macro clock pins'
+  one `make` call each (run record F26, section 1).
+- The ECO stage thins repeater chains on the setup paths up to 0.8 ns
+  (`flow/repeater_chains.tcl`): chain members may carry side loads, kept
+  repeaters stand up to 600 um apart, and a lone repeater whose driver and
+  loads lie within 80 um goes (140 repeaters removed on F24's block).
+  Setup went from +0.365 ns (F25) to +0.481 ns at ss, from +2.188 to
+  +2.227 ns at tt and from +2.901 to +2.937 ns at ff. The worst path at
+  every corner is now `pk_valid` to the ingest gate copies.
+- Figures of F26 against release 1.0's table below are in run record F26,
+  section 4. Better: setup at ss (+0.481 ns against +0.409 ns), hold in
+  func mode (+0.065 ns at ff against +0.049 ns), clock-pin slew (112.4
+  ps), port registers in func mode, list bank to engine (0.404 ns at ss
+  against 0.568 ns). Worse, each within its limit: setup at tt and ff
+  (+2.227 and +2.937 ns against +2.261 and +2.947 ns), in shift mode
+  (+2.386 ns against +2.769 ns, on the reset bypass's repeater chain, a
+  shift-mode path that the ECO stage does not read), hold in shift mode at
+  tt (+0.118 ns against +0.119 ns), port registers in shift mode (0.468 ns
+  against 0.343 ns at ss), skew of `clk` (0.808 ns at ss against 0.712 ns;
+  the specification's 0.6 ns, which sign-off does not judge, is missed as
+  before) and of `ring_clk` (0.092 ns against 0.081 ns), macro clock pins'
   range (-0.301 to +0.216 ns), density near the engine (47.9% against
-  45.6%). Better: hold in func mode (+0.065 ns at ff against +0.049 ns),
-  clock-pin slew (112.1 ps), port registers in func mode, list bank to
-  engine (0.408 ns at ss against 0.568 ns).
-- `bsu_eco` is **not signed off**. Its last complete layout and sign-off
-  is F24's (on F24's base revision): SIGNOFF FAIL bsu_eco, 27 passed,
-  failed on slack (-0.103 ns at ss), clocks (16 clock pins over 150 ps at
-  tt, 170.2 ps) and electrical (96 slew pins at ss, 8 at tt), with 386 of
-  the 400 changes; the `signoff/pending` rows of `bsu_eco` state these
-  misses and their causes (run record F23, section 5). The changed
-  revision's layout on F25's base, with the ECO stage's clock leaves of
-  far new flops sized up (9a63604), had not ended when this section was
-  written (run record F25, section 4).
+  45.6%). The tree's figures come from F24's tree stage, which no ECO
+  stage changes.
+- `bsu_eco` is **not signed off**. On F26's base (run record F26, section
+  5) it meets setup (+0.453 ns at ss), hold, the frozen design (the ECO stage
+  no longer resizes clock leaves, which the requirements freeze) and the
+  clock-pin slew limit (a new flop on the ungated `clk` may join any leaf
+  of `clk`), with 385 of the 400 changes. It misses slew on 137 pins at ss
+  and 4 at tt (F24 96 and 8, release 1.0 147 and 24) and capacitance on one
+  SRAM output pin (27.89 fF against 27.56 fF); the two `signoff/pending`
+  rows of `bsu_eco` state these misses and their causes. Its full sign-off
+  run read F24's rows and gave SIGNOFF FAIL bsu_eco, 28 passed (clocks on
+  a stale row, electrical on the unlisted capacitance pin); with the rows
+  now in `signoff/pending`, `signoff run --only electrical,clocks,slack`
+  on the same layout gave electrical OPEN and clocks and slack PASS. Its
+  own steps (eco-check and its failing copy, scan shift, hand-off views)
+  passed.
 
 The table of targets below is release 1.0's, from the layout of the RTL
 before this change (runs F12 to F17).
-`runs/signoff.csv` holds F25's recorded figures of `bsu` and F24's of
-`bsu_eco` (written by `signoff run --record`). A clean-clone CI dry run of
-9a63604 with an empty HOME printed `ci: 30 passed, 0 failed` (18 min 7 s);
-the commits after it change the README, run records and recorded figures
-only.
+`runs/signoff.csv` holds F26's recorded figures of both revisions (written
+by `signoff run --record`). A clean-clone CI dry run of 8e84cb3 with an empty
+HOME printed `ci: 30 passed, 0 failed` (17 min 25 s); the commits after it
+change the README, run records, recorded figures and pending rows only.
 
 ## Release 1.0
 
@@ -106,7 +111,7 @@ ECO scripts are in `eco/`, and the ECO patch is `eco/rtl.patch` with the
 netlist logic `eco/eco_logic.sv` (testbench and model changes in
 `eco/tb.patch` and `eco/model.patch`). The sign-off runs record their figures
 in `runs/signoff.csv` (written by `signoff run --record`); the lines there
-are now F24's, of both revisions.
+are now F26's, of both revisions.
 
 ## Targets and results
 
@@ -186,26 +191,23 @@ Open items, beside the rows above that miss:
 - `bsu_eco` is not signed off. Release 1.0's layout (F15, F17) missed the
   slew limit on 147 pins at ss, 24 at tt and 10 at ff and the capacitance
   limit on one pin, with 397 of the 400 changes spent (the column above).
-  On the current base revision (run F24, the rows in `signoff/pending`) it
-  misses setup by 0.103 ns at ss, the clock-pin slew limit on 16 pins
-  (170.2 ps) and the slew limit on 96 pins at ss and 8 at tt, with 386 of
-  the 400 changes. The attempts at the electrical class: the repair on the
-  extracted block (E12, E13, F14: 694 slew pins at ss), the width rule in
-  stage U with 115 fewer gates (E15: 198), the ECO stage's places and taps
-  (E18 to E20, F15: 147), one repeater for each new net (F15b: 149, 84 and
-  39 at ss, tt and ff, not kept), antenna diodes that move with their
-  loads (F24: 96). Of the next steps read from F24 (run record F23,
-  section 6), the clock leaves that the patch loads with far flops are now
-  sized up whatever their pin count (9a63604), and the base revision's
-  select path that the patch loads now has +2.3 ns at ss (F25); no
-  isolating buffer for new loads on a base net was tried. The changed
-  revision on F25's base is in run record F25, section 4.
-- The base revision's setup at ss, +0.365 ns on run F25, is below
-  release 1.0's +0.409 ns. Its worst path is the gating check from
-  `g_bank[1].u_cand_list.live[0]` to bank 0's gate copies: the enable
-  crosses 1.9 mm through repeaters already about 250 um apart, and the
-  gate copies take their clock 0.64 ns before the launching register (run
-  record F25, section 5).
+  On the current base revision (run F26, the rows in `signoff/pending`) it
+  misses slew on 137 pins at ss and 4 at tt and capacitance on one SRAM
+  output pin (27.89 fF against 27.56 fF), with 385 of the 400 changes;
+  setup, hold, clock-pin slew and the frozen design are met. The attempts
+  at the electrical class: the repair on the extracted block (E12, E13,
+  F14: 694 slew pins at ss), the width rule in stage U with 115 fewer
+  gates (E15: 198), the ECO stage's places and taps (E18 to E20, F15:
+  147), one repeater for each new net (F15b: 149, 84 and 39 at ss, tt and
+  ff, not kept), antenna diodes that move with their loads (F24: 96). No
+  isolating buffer for new loads on a base net was tried, nor a buffer at
+  the SRAM pin (run record F26, section 6).
+- The base revision's setup at tt and ff, +2.227 and +2.937 ns on run F26,
+  is below release 1.0's +2.261 and +2.947 ns, on `pk_valid` to the ingest
+  gate copies (0.9 mm from the west edge), and its shift-mode setup,
+  +2.386 ns against +2.769 ns, on the reset bypass's chain of `clkbuf_2`
+  repeaters, which the ECO stage does not read since it times func mode
+  only (run record F26, section 6).
 - The slew repair (`flow/eco_slew.tcl`) keeps the ECO stage's block when
   its routing ends with more antenna nets than before. In run F20 this
   threw away a repair of 27 nets, over two SRAM address pins that no diode
@@ -213,8 +215,8 @@ Open items, beside the rows above that miss:
   ECO stage does. It still counts the antenna nets before its routing after
   its incremental route has started (run record E11, section 5).
 - The tree misses two of the specification's own values (section 12.6),
-  which sign-off does not judge: on run F25's layout the skew of `clk` at
-  ss is 0.810 ns against 0.6 ns, and list bank to engine 0.408 ns against
+  which sign-off does not judge: on run F26's layout the skew of `clk` at
+  ss is 0.808 ns against 0.6 ns, and list bank to engine 0.404 ns against
   0.3 ns (release 1.0: 0.712 and 0.568 ns).
 - The early sign-off run of `bsu_eco` lists one `tool:` row in
   `signoff/pending`: on the unstitched netlist the two scan false paths fail
