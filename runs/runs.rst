@@ -156,6 +156,9 @@ Z1     8e84cb3 *  sign-off         +0.386    0.000     +0.312 s  n/a       0    
 F26    8e84cb3    base ECO stage   +0.478    0.000     +0.065    n/a       0      n/a         side loads, short hops
 F26    8e84cb3    sign-off         +0.481    0.000     +0.314 s  n/a       0      554,430     SIGNOFF PASS bsu, 29 passed
 F26e   8e84cb3    sign-off         +0.453    0.000     +0.055    n/a       0      560,700     bsu_eco FAIL; rows: OPEN
+F27    762ad3f    sign-off         +0.451    0.000     +0.313 s  n/a       0      554,322     SIGNOFF PASS bsu, clean build
+T27    762ad3f    ECO patch        +0.155    0.000     +0.051    0         n/a    n/a         6 new flops on one leaf
+F27e   499199d    sign-off         +0.424    0.000     +0.055    n/a       0      560,544     bsu_eco FAIL; rows: OPEN
 F16    1684206    base ECO stage   n/a       n/a       n/a       n/a       n/a    n/a         stopped for new bench phases
 F17    873523c    sign-off         +0.409    0.000     +0.311 s  n/a       0      551,030     SIGNOFF PASS, release run
 F17    873523c    release          +0.409    0.000     +0.311 s  n/a       0      551,030     --release PASS, 30 passed
@@ -204,3 +207,5 @@ The records below give cause, fix and figures of each run.
   flops (X6, Y1, F25)
 * F26 Side-loaded repeater chains and short hops, frozen clock leaves
   (F25e, Z1, F26, F26e)
+* F27 Clean build of both revisions, and the leaf choice of the new flops
+  (F27, T27, F27e)

@@ -10,72 +10,67 @@ with a flag word for every return. It is one flat sky130hd block with seven
 
 ![Routed block](runs/route.png)
 
-The picture is the routed block of run F26 (the base revision signed off on
-the current RTL; run record F26), drawn from its GDS by `scripts/gds_picture.py` (the script of
+The picture is the routed block of run F27 (the base revision signed off on
+the current RTL, built from a clean clone; run record F27), drawn from its GDS by `scripts/gds_picture.py` (the script of
 `make picture-routed`): the seven SRAMs dark, the met5 supply straps across
 the block, and the signal wiring of the central channel, where the engine
 and the list banks stand, between the two macro rows. The placed block of
 run R7, with the registers coloured by unit, is in `runs/place.png`.
 
-## State of the current RTL (run F26)
+## State of the current RTL (runs F27 and F27e)
 
-The RTL now resets the port registers one edge before the logic behind
-them (block specification, section 10.1), so both revisions are laid out
-again. Run F26 (8e84cb3: run F24's stage databases up to the detailed
-route, the same inputs by their content stamps, then the ECO stage, slew
-repair and finish, `make signoff-run` and the base revision's own steps
-at 8 threads; the changed revision at 4 threads; run record F26):
+The RTL resets the port registers one edge before the logic behind them
+(block specification, section 10.1). Both revisions are laid out by the
+steps of `make signoff` at 8 threads, in two folders (run record F27,
+section 1): run F27 built the base revision from a clean clone of 762ad3f
+and ran its sign-off and own steps; run F27e ran the changed revision's
+steps with the files of 499199d on F27's base. 499199d changes only the
+changed revision's leaf choice and the block specification, so the base
+revision's steps read the same files in both commits. No single
+uninterrupted `make signoff` of the current commit has run.
 
 - `bsu` is **signed off on the current RTL**: SIGNOFF PASS bsu, 29 passed,
   with no `bsu` row in `signoff/pending`, and every own step passed (scan
   shift of the final netlist, four-state check, clock report, flow timing,
   floorplan, density, trace compare identical over 50,585 clk cycles,
-  hand-off views one corner a session). F26 is not one `make signoff` from
-  a clean clone: it starts from F24's routed database, and its steps ran
-  one `make` call each (run record F26, section 1).
-- The ECO stage thins repeater chains on the setup paths up to 0.8 ns
-  (`flow/repeater_chains.tcl`): chain members may carry side loads, kept
-  repeaters stand up to 600 um apart, and a lone repeater whose driver and
-  loads lie within 80 um goes (140 repeaters removed on F24's block).
-  Setup went from +0.365 ns (F25) to +0.481 ns at ss, from +2.188 to
-  +2.227 ns at tt and from +2.901 to +2.937 ns at ff. The worst path at
-  every corner is now `pk_valid` to the ingest gate copies.
-- Figures of F26 against release 1.0's table below are in run record F26,
-  section 4. Better: setup at ss (+0.481 ns against +0.409 ns), hold in
-  func mode (+0.065 ns at ff against +0.049 ns), clock-pin slew (112.4
-  ps), port registers in func mode, list bank to engine (0.404 ns at ss
+  hand-off views one corner a session). Setup +0.451 / +2.209 / +2.926 ns
+  at ss / tt / ff, on `pk_valid` to an ingest gate copy at every corner.
+- Figures of F27 against release 1.0's table below are in run record F27,
+  section 4. Better: setup at ss (+0.451 ns against +0.409 ns), hold in
+  func mode (+0.067 ns at ff against +0.049 ns), clock-pin slew (112.45
+  ps), port registers in func mode, list bank to engine (0.409 ns at ss
   against 0.568 ns). Worse, each within its limit: setup at tt and ff
-  (+2.227 and +2.937 ns against +2.261 and +2.947 ns), in shift mode
-  (+2.386 ns against +2.769 ns, on the reset bypass's repeater chain, a
+  (+2.209 and +2.926 ns against +2.261 and +2.947 ns), in shift mode
+  (+2.373 ns against +2.769 ns, on the reset bypass's repeater chain, a
   shift-mode path that the ECO stage does not read), hold in shift mode at
-  tt (+0.118 ns against +0.119 ns), port registers in shift mode (0.468 ns
+  tt (+0.118 ns against +0.119 ns), port registers in shift mode (0.469 ns
   against 0.343 ns at ss), skew of `clk` (0.808 ns at ss against 0.712 ns;
   the specification's 0.6 ns, which sign-off does not judge, is missed as
-  before) and of `ring_clk` (0.092 ns against 0.081 ns), macro clock pins'
-  range (-0.301 to +0.216 ns), density near the engine (47.9% against
-  45.6%). The tree's figures come from F24's tree stage, which no ECO
-  stage changes.
-- `bsu_eco` is **not signed off**. On F26's base (run record F26, section
-  5) it meets setup (+0.453 ns at ss), hold, the frozen design (the ECO stage
-  no longer resizes clock leaves, which the requirements freeze) and the
-  clock-pin slew limit (a new flop on the ungated `clk` may join any leaf
-  of `clk`), with 385 of the 400 changes. It misses slew on 137 pins at ss
-  and 4 at tt (F24 96 and 8, release 1.0 147 and 24) and capacitance on one
-  SRAM output pin (27.89 fF against 27.56 fF); the two `signoff/pending`
-  rows of `bsu_eco` state these misses and their causes. Its full sign-off
-  run read F24's rows and gave SIGNOFF FAIL bsu_eco, 28 passed (clocks on
-  a stale row, electrical on the unlisted capacitance pin); with the rows
-  now in `signoff/pending`, `signoff run --only electrical,clocks,slack`
-  on the same layout gave electrical OPEN and clocks and slack PASS. Its
-  own steps (eco-check and its failing copy, scan shift, hand-off views)
-  passed.
+  before) and of `ring_clk` (0.090 ns against 0.081 ns), macro clock pins'
+  range (-0.302 to +0.219 ns), density near the engine (47.9% against
+  45.6%).
+- `bsu_eco` is **not signed off**. On F27's base (run F27e, run record F27,
+  section 5) it meets setup (+0.424 ns at ss), hold, the frozen design, the
+  capacitance limit and the clock-pin slew limit (115.99 ps at tt, none of
+  5,542 pins over), with 388 of the 400 changes. The patch gives each new
+  flop of the engine a gate copy of its own and the record copies two or
+  three a leaf (each new flop a leaf has taken counts as 100 um of
+  distance, `eco/eco_patch.py`). It misses slew on 69 pins at ss and 5
+  at tt (F26 137 and 4), listed in its slew row in `signoff/pending`.
+  Its full sign-off run, with the rows of 499199d, gave SIGNOFF FAIL
+  bsu_eco, 29 passed, failed only on electrical, where a capacitance row
+  covered nothing (now removed); with the row now in `signoff/pending`, `signoff run
+  --only electrical,clocks,slack` on the same layout gave electrical OPEN,
+  clocks and slack PASS. Its own steps (eco-check and its failing copy,
+  scan shift, hand-off views) passed.
 
 The table of targets below is release 1.0's, from the layout of the RTL
 before this change (runs F12 to F17).
-`runs/signoff.csv` holds F26's recorded figures of both revisions (written
-by `signoff run --record`). A clean-clone CI dry run of 8e84cb3 with an empty
-HOME printed `ci: 30 passed, 0 failed` (17 min 25 s); the commits after it
-change the README, run records, recorded figures and pending rows only.
+`runs/signoff.csv` holds the recorded figures of F27 (`bsu`) and F27e
+(`bsu_eco`), written by `signoff run --record`. A clean-clone CI dry run of
+499199d with an empty HOME printed `ci: 30 passed, 0 failed` (32 min 55 s,
+beside run F27e on the same cores); the commits after it change the README,
+run records, recorded figures, picture and pending rows only.
 
 ## Release 1.0
 
@@ -111,7 +106,7 @@ ECO scripts are in `eco/`, and the ECO patch is `eco/rtl.patch` with the
 netlist logic `eco/eco_logic.sv` (testbench and model changes in
 `eco/tb.patch` and `eco/model.patch`). The sign-off runs record their figures
 in `runs/signoff.csv` (written by `signoff run --record`); the lines there
-are now F26's, of both revisions.
+are now F27's (`bsu`) and F27e's (`bsu_eco`).
 
 ## Targets and results
 
@@ -191,23 +186,22 @@ Open items, beside the rows above that miss:
 - `bsu_eco` is not signed off. Release 1.0's layout (F15, F17) missed the
   slew limit on 147 pins at ss, 24 at tt and 10 at ff and the capacitance
   limit on one pin, with 397 of the 400 changes spent (the column above).
-  On the current base revision (run F26, the rows in `signoff/pending`) it
-  misses slew on 137 pins at ss and 4 at tt and capacitance on one SRAM
-  output pin (27.89 fF against 27.56 fF), with 385 of the 400 changes;
-  setup, hold, clock-pin slew and the frozen design are met. The attempts
-  at the electrical class: the repair on the extracted block (E12, E13,
-  F14: 694 slew pins at ss), the width rule in stage U with 115 fewer
-  gates (E15: 198), the ECO stage's places and taps (E18 to E20, F15:
-  147), one repeater for each new net (F15b: 149, 84 and 39 at ss, tt and
-  ff, not kept), antenna diodes that move with their loads (F24: 96). No
-  isolating buffer for new loads on a base net was tried, nor a buffer at
-  the SRAM pin (run record F26, section 6).
-- The base revision's setup at tt and ff, +2.227 and +2.937 ns on run F26,
+  On the current base revision (run F27e, the row in `signoff/pending`) it
+  misses slew on 69 pins at ss and 5 at tt, with 388 of the 400 changes;
+  setup, hold, clock-pin slew, capacitance and the frozen design are met.
+  The attempts at the electrical class: the repair on the extracted block
+  (E12, E13, F14: 694 slew pins at ss), the width rule in stage U with 115
+  fewer gates (E15: 198), the ECO stage's places and taps (E18 to E20,
+  F15: 147), one repeater for each new net (F15b: 149, 84 and 39 at ss, tt
+  and ff, not kept), antenna diodes that move with their loads (F24: 96).
+  No isolating buffer for new loads on a base net was tried (run record
+  F27, section 6).
+- The base revision's setup at tt and ff, +2.209 and +2.926 ns on run F27,
   is below release 1.0's +2.261 and +2.947 ns, on `pk_valid` to the ingest
   gate copies (0.9 mm from the west edge), and its shift-mode setup,
-  +2.386 ns against +2.769 ns, on the reset bypass's chain of `clkbuf_2`
+  +2.373 ns against +2.769 ns, on the reset bypass's chain of `clkbuf_2`
   repeaters, which the ECO stage does not read since it times func mode
-  only (run record F26, section 6).
+  only (run record F26, section 6, read on F26's layout).
 - The slew repair (`flow/eco_slew.tcl`) keeps the ECO stage's block when
   its routing ends with more antenna nets than before. In run F20 this
   threw away a repair of 27 nets, over two SRAM address pins that no diode
@@ -215,8 +209,8 @@ Open items, beside the rows above that miss:
   ECO stage does. It still counts the antenna nets before its routing after
   its incremental route has started (run record E11, section 5).
 - The tree misses two of the specification's own values (section 12.6),
-  which sign-off does not judge: on run F26's layout the skew of `clk` at
-  ss is 0.808 ns against 0.6 ns, and list bank to engine 0.404 ns against
+  which sign-off does not judge: on run F27's layout the skew of `clk` at
+  ss is 0.808 ns against 0.6 ns, and list bank to engine 0.409 ns against
   0.3 ns (release 1.0: 0.712 and 0.568 ns).
 - The early sign-off run of `bsu_eco` lists one `tool:` row in
   `signoff/pending`: on the unstitched netlist the two scan false paths fail
