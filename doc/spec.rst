@@ -1039,8 +1039,8 @@ leaf (the base revision's leaves have 1 to 15) counts as 100 um of distance
 whose clock pins then read 0.278 ns at the slow corner), and each new flop
 that the leaf has taken already counts as 100 um more. A leaf's base loads
 stand together by its driver, while each new flop stands apart from them
-with a wire of its own, so the new flops spread one or two to a leaf over
-the leaves near them.
+with a wire of its own, so the new flops spread over the leaves near them,
+one to three a leaf.
 Taking the leaf of the nearest register instead put drivers up to 350 um from
 their new flops (run E10). No clock buffer or gate is added, resized or moved, and
 the slew at every new clock pin must stay within 0.25 ns at the slow corner,

@@ -72,9 +72,13 @@ distance in the choice (``LEAF_NEW_COST``), beside the 100 um for each load
 over 8. The new flops spread over the leaves near them: on F27's base each
 engine flop has a gate copy of its own (``cand_width[0]`` to ``[5]`` on
 ``clk_gate_net_1022``, ``999``, ``978``, ``1023``, ``1019`` and ``1013``),
-the twelve record copies go two or three a leaf to six leaves (``128``,
-``129``, ``130``, ``131``, ``62``, ``134``), and ``cfg_width_window`` and
-the ``dout1_q[0]`` flops keep their leaves.
+the twelve record copies go one to three a leaf to six leaves (``128``,
+``129``, ``130``, ``131``, ``62``, ``134``; ``clk_leaf_net_129`` takes three,
+``record_width_window[0][1]``, ``[1][1]`` and ``[2][2]``, and
+``clk_leaf_net_134`` one, ``record_width_window[2][3]``), and
+``cfg_width_window`` and the ``dout1_q[0]`` flops keep their leaves. An
+earlier text of this section said "two or three a leaf", which the patch
+report does not bear out.
 
 The estimate below came from a scratch OpenSTA script, not kept in the
 repository: the tt library with the slow corner's extraction on F27's

@@ -52,10 +52,10 @@ uninterrupted `make signoff` of the current commit has run.
 - `bsu_eco` is **not signed off**. On F27's base (run F27e, run record F27,
   section 5) it meets setup (+0.424 ns at ss), hold, the frozen design, the
   capacitance limit and the clock-pin slew limit (115.99 ps at tt, none of
-  5,542 pins over), with 388 of the 400 changes. The patch gives each new
-  flop of the engine a gate copy of its own and the record copies two or
-  three a leaf (each new flop a leaf has taken counts as 100 um of
-  distance, `eco/eco_patch.py`). It misses slew on 69 pins at ss and 5
+  5,542 pins over), with 388 of the 400 changes. The patch spreads the
+  new flops over the clock leaves near them (block specification, section
+  15.8; each new flop a leaf has taken counts as 100 um of distance,
+  `eco/eco_patch.py`). It misses slew on 69 pins at ss and 5
   at tt (F26 137 and 4), listed in its slew row in `signoff/pending`.
   Its full sign-off run, with the rows of 499199d, gave SIGNOFF FAIL
   bsu_eco, 29 passed, failed only on electrical, where a capacitance row
